@@ -1,0 +1,105 @@
+# ==============================================================
+# tamworth_dde.limits.toml : specification limits for tamworth_dde
+# ==============================================================
+
+kind = "block"
+kit  = "asap7"
+
+# planned size is about 50,000 cells; the ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ==============================================================
+# Macro power
+# ==============================================================
+
+[power.macro_mw]
+fakeregfile_64x64  = 1.5
+fakeregfile_128x64 = 1.5
+fakeram7_256x32    = 1.0
+
+# ==============================================================
+# Clocks
+# ==============================================================
+
+# APB clock, 100 MHz
+[[timing.clock]]
+name      = ["apb_pclk"]
+modes     = ["func"]
+period_ns = 10.0
+
+# scan shift, 100 MHz on both clocks
+[[timing.clock]]
+name      = ["*"]
+modes     = ["shift"]
+period_ns = 10.0
+
+# core clock, 960 MHz; a later entry for core_clk can only tighten it
+[[timing.clock]]
+name           = ["*"]
+period_ns      = 1.0416
+uncertainty_ns = [0.008, 0.030]
+
+# ==============================================================
+# Port budgets
+# ==============================================================
+
+# input stream, read DMA on the west edge
+[[timing.port]]
+name       = ["s_axis_*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+# output stream, write DMA on the east edge
+[[timing.port]]
+name       = ["m_axis_*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# APB and interrupt, north edge
+[[timing.port]]
+name      = ["apb_*", "irq"]
+modes     = ["func", "shift"]
+input_ns  = [0, 4.5]
+output_ns = [0, 4.5]
+
+# remaining ports in functional mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 40]
+
+# remaining ports in scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+# drivers and loads, every port and mode
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# ==============================================================
+# Goals
+# ==============================================================
+
+# 2 pixels per cycle at 960 MHz
+[[goal]]
+figure = "bench_mpix_s"
+min    = 1920
+
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 44
