@@ -80,8 +80,8 @@ bits 15:12 are 0.
 TUSER bit 0 marks the first beat of a frame. TUSER bit 1 on that beat gives the
 frame's stream (0 visible, 1 thermal) and is ignored on other beats. TLAST marks
 the last beat of every row. The output stream carries the same marks: TUSER bit
-0 and bit 1 on the frame's first output beat, TLAST on the last beat of every
-output row. Output rows leave in input order.
+0 and bit 1 on the frame's first output beat (both are 0 on every other
+output beat), TLAST on the last beat of every output row. Output rows leave in input order.
 
 The geometry (W, H, STRIP_COUNT) and every other setting of a frame come from
 the bank of its stream, as copied at its start (section 8).
@@ -110,7 +110,7 @@ so that row -1 reads row 1 and row H reads row H-2.
    ======  ================================  ======  ==============================
    I       input pixel                       14      0 to 16383
    S1      7x7 sum of I                      20      0 to 802,767
-   S2      7x7 sum of I^2                    34      0 to 13,151,560,761
+   S2      7x7 sum of I^2                    34      0 to 13,151,731,761
    V       49 S2 - S1^2                      40      0 to 2^40 - 1
    E       2401 EPSILON                      36      EPSILON of the frame's stream
    D       V + E                             41
@@ -136,8 +136,9 @@ The divide sees D and V normalized together to an 18-bit divisor::
    b    = ((16384 - a) * mean) >> 14         18 bits, 14.4 format
 
 ``a`` is the gain coefficient in 0.14 format (14 bits) and ``b`` the offset in
-14.4 format (18 bits). 21400 is 2^20 / 49 rounded. The quotient equals 16384
-only when V = D (EPSILON = 0), and is then held at 16383.
+14.4 format (18 bits). 21400 is 2^20 / 49 rounded. The quotient reaches 16384
+whenever Vn = Dn, which happens for V = D and also where E is smaller than
+2^s, and it is then held at 16383.
 
 4.3 Second pass
 ---------------
@@ -151,11 +152,13 @@ only when V = D (EPSILON = 0), and is then held at 16383.
    SB      7x7 sum of b                          24      column sums 21 bits
    ma      (SA * 21400) >> 20                    14      mean of a, 0.14 format
    mb      (SB * 21400) >> 20                    18      mean of b, 14.4 format
-   q       min(262143, ((ma * I) >> 10) + mb)    18      base, 14.4 format
+   q       ((ma * I) >> 10) + mb                 18      base, 14.4 format
    ======  ====================================  ======  ========================
 
 I in q is the input pixel at the centre (y, x). The base q is the filtered
-image in 14.4 format.
+image in 14.4 format. With A the window mean of a / 16384, (ma I) >> 10 is at
+most 262128 A and mb at most 262139 (1 - A), so q never exceeds 262139 and
+needs no clamp.
 
 4.4 Tone curve lookup
 ---------------------
@@ -198,7 +201,8 @@ frame (256 x 4096 x 64 pixels).
 
 After a frame's last base pixel has entered the histogram, the curve of the
 frame's stream is rebuilt from that histogram and applies to the next frame of
-the same stream. With P the PLATEAU setting of that stream::
+the same stream. With P the PLATEAU value in the frame's own copy of its
+stream's bank::
 
    c[i]     = h[i]                  if P = 0
             = min(h[i], P)          otherwise
