@@ -91,8 +91,9 @@ Both banks have the same layout, at offsets from 0x100 (visible) and 0x200
    0x18    STRIP_COUNT   6:0    1          1 to 64     strips a frame (64 written as 0)
    ======  ============  =====  =========  ==========  ==============================
 
-STRIP_HEIGHT holds 4096 as 0 and STRIP_COUNT holds 64 as 0, so every legal
-value fits its field. A write whose merged field value is not legal completes
+STRIP_HEIGHT holds 4096 as 0 and STRIP_COUNT holds 64 as 0. The legal field
+values are therefore 16 to 4095 and 0 for STRIP_HEIGHT, and 1 to 63 and 0 for
+STRIP_COUNT. A write whose merged field value is not legal completes
 with PSLVERR = 1 and leaves the register unchanged. A write to a read-only
 register, and any access to an address not in the map, completes with
 PSLVERR = 1, changes nothing and reads 0.
