@@ -247,10 +247,10 @@ after reset and the design never reads a word it has not written.
                                                        words 0 to 127, thermal at 128 to 255
    =====================  ====================  =====  ===========================================
 
-At LANES = 4 the column sums need one macro per lane and pass, each with 64
-words, the coefficient history stays at seven macros of 64 words read as one
-slot a word, and the histogram and curve each need four copies: 7 + 4 + 7 + 4 +
-4 + 4 = 30 macros.
+At LANES = 4 each pass has one fakeregfile_64x64 of column sums per lane,
+the coefficient history needs two fakeregfile_128x64 a row because a slot of
+four columns is 128 bits, and the histogram and curve each need four copies:
+7 + 4 + 14 + 4 + 4 + 4 = 37 macros.
 
 The wrappers are ``dde_ram_2p_64x64``, ``dde_ram_2p_128x64`` and
 ``dde_ram_1p_256x32``. The project's simulation model of each macro follows
