@@ -147,19 +147,19 @@ side has returned the first, which takes at most 4 pclk cycles.
 
 .. table:: Resets
 
-   ============  ==========================================================  =======================
-   Reset         Effect                                                      Minimum length
-   ============  ==========================================================  =======================
-   core_rst_n    Clears the core domain: pipeline, counters, skid buffers,   4 apb_pclk cycles and
-                 shadow banks, pending events. s_axis_tready and             40 core_clk cycles,
-                 m_axis_tvalid are 0 from the assertion until the reset     both clocks running
+   ============  ============================================================  =======================
+   Reset         Effect                                                        Minimum length
+   ============  ============================================================  =======================
+   core_rst_n    Clears the core domain: pipeline, counters, skid buffers,     4 apb_pclk cycles and
+                 shadow banks, pending events. s_axis_tready and               40 core_clk cycles,
+                 m_axis_tvalid are 0 from the assertion until the reset        both clocks running
                  has been released and the histogram clear and identity
                  curve load have finished (about 300 cycles).
-   apb_presetn   Returns every register and the holding register to its     4 apb_pclk cycles and
-                 reset value. While it is low, apb_pready is 1 and           40 core_clk cycles,
-                 apb_pslverr is 1, so a late transfer completes with an     both clocks running
+   apb_presetn   Returns every register and the holding register to its        4 apb_pclk cycles and
+                 reset value. While it is low, apb_pready is 1 and             40 core_clk cycles,
+                 apb_pslverr is 1, so a late transfer completes with an        both clocks running
                  error. irq is 0.
-   ============  ==========================================================  =======================
+   ============  ============================================================  =======================
 
 A reset of one domain leaves the other running. After a core reset, the core
 takes a new register copy before its next frame, and accepts and discards

@@ -465,13 +465,13 @@ its datapath through its own ``dde_clock_gate`` instances, enabled by
    ====================  =====  ===========  =================================================
    Port                  Dir    Width        Function
    ====================  =====  ===========  =================================================
-   *_valid               --     1            slot holds output pixels of an output row
-   *_stream              --     1            stream of the frame
-   *_first               --     1            first slot of the frame's first output row
-   *_row_last            --     1            last slot of an output row
-   *_frame_last          --     1            last slot of the frame's last output row
-   *_base                --     18 LANES     base q per lane
-   *_pixel               --     14 LANES     input pixel I at the centre, per lane
+   \*_valid              --     1            slot holds output pixels of an output row
+   \*_stream             --     1            stream of the frame
+   \*_first              --     1            first slot of the frame's first output row
+   \*_row_last           --     1            last slot of an output row
+   \*_frame_last         --     1            last slot of the frame's last output row
+   \*_base               --     18 LANES     base q per lane
+   \*_pixel              --     14 LANES     input pixel I at the centre, per lane
    ====================  =====  ===========  =================================================
 
 The second box sum's outputs are named ``bs2_*`` and the tone unit's inputs
@@ -516,33 +516,33 @@ unit also has ``gain_visible`` (8), ``limit_visible`` (12), ``plateau_visible``
 
 .. table:: Wrappers
 
-   ====================  ===============================================================
-   Module               Ports
-   ====================  ===============================================================
-   dde_ram_2p_64x64      clk, read_enable, read_address[5:0], read_data[63:0],
-                         write_enable, write_address[5:0], write_data[63:0],
-                         write_mask[63:0]
-   dde_ram_2p_128x64     as above with 7-bit addresses
-   dde_ram_1p_256x32     clk, enable, write_enable, address[7:0], write_data[31:0],
-                         read_data[31:0]
-   dde_clock_gate        clk, enable, test_enable, gated_clk (ICG cell)
-   dde_sync              clk, rst, d, q: two-stage synchronizer, parameter WIDTH
-   dde_reset_sync        clk, reset_n, scan_mode, rst: asynchronous assertion,
-                         two-stage release, bypassed in scan_mode
-   ====================  ===============================================================
+   ======================  ===============================================================
+   Module               P  orts
+   ======================  ===============================================================
+   dde_ram_2p_64x64        clk, read_enable, read_address[5:0], read_data[63:0],
+                           write_enable, write_address[5:0], write_data[63:0],
+                           write_mask[63:0]
+   dde_ram_2p_128x64       as above with 7-bit addresses
+   dde_ram_1p_256x32       clk, enable, write_enable, address[7:0], write_data[31:0],
+                           read_data[31:0]
+   dde_clock_gate          clk, enable, test_enable, gated_clk (ICG cell)
+   dde_sync                clk, rst, d, q: two-stage synchronizer, parameter WIDTH
+   dde_reset_sync          clk, reset_n, scan_mode, rst: asynchronous assertion,
+                           two-stage release, bypassed in scan_mode
+   ======================  ===============================================================
 
 11 Timing targets and margins
 =============================
 
 .. table:: Clocks and modes
 
-   ==========  ==================================  ==========  =====================
-   Clock       func                                shift       Uncertainty (setup,
-                                                               hold)
-   ==========  ==================================  ==========  =====================
-   core_clk    1.0416 ns (rev A), 1.000 ns (rev B)  10 ns       30 ps, 8 ps
-   apb_pclk    10 ns                               10 ns       30 ps, 8 ps
-   ==========  ==================================  ==========  =====================
+   ==========  ====================================  ==========  =====================
+   Clock       func                                  shift       Uncertainty (setup,
+                                                                 hold)
+   ==========  ====================================  ==========  =====================
+   core_clk    1.0416 ns (rev A), 1.000 ns (rev B)    10 ns       30 ps, 8 ps
+   apb_pclk    10 ns                                 10 ns       30 ps, 8 ps
+   ==========  ====================================  ==========  =====================
 
 Setup is checked at SS, 0.63 V, 100 C and hold at FF as well, each with 5% OCV
 on cells and nets. The kit's SRAM views are typical only and take a 10% derate.
@@ -557,3 +557,316 @@ swap Vt, buffer and move cells. Before rev A's netlist is frozen, a trial ECO
 on its routed database must close 1.000 ns within 3% of instances and within
 the SLVT share of 25% of cells. Rev A records the number of endpoints with less
 than 41.6 ps of setup slack at freeze.
+
+12 Floorplan
+============
+
+The outline is a rectangle twice as wide as it is tall, with the stream edges
+(west and east) short. Its area is the synthesized standard-cell and macro
+area at 52% utilization. The height is rounded to a multiple of 2.16 um, the
+common pitch of the cell rows (0.27 um) and the M4 tracks (0.048 um), so that
+macros flush with the north edge keep their pins on track. The core keeps a
+margin of 2.16 um to the die edge. Figures from the first full synthesis come
+from run synth-1, and those of the floorplan and first placement built on it
+from run place-1.
+
+.. table:: Outline
+
+   ====================================  ==================  ========
+   Quantity                              Value               Run
+   ====================================  ==================  ========
+   standard cells                        8,278.9 um2         synth-1
+   macros, 22 from their LEF             5,992.4 um2         synth-1
+   core area at 52%                      27,444.8 um2
+   core height, (area / 2)^0.5           117.14 um
+   core height, 54 steps of 2.16 um      116.64 um           place-1
+   core width                            233.28 um           place-1
+   core area                             27,209.8 um2        place-1
+   die                                   237.60 x 120.96 um  place-1
+   utilization, cells and macros         52.4%               place-1
+   utilization with taps and endcaps     53.0%               place-1
+   ====================================  ==================  ========
+
+12.1 Unit columns
+-----------------
+
+The core is divided into unit columns in the order of the data flow. The first
+and second box sums stand between macro rows flush with the north and south
+core edges. The coefficient unit has a full-height column with no macro, and
+the tone unit carries its four macros at the east end. The front end and the
+output unit share what remains of the width, and their logic spreads into the
+central band between the macro rows. The register file (344.4 um2) has no
+column of its own and is left to the placer.
+
+.. table:: Unit columns (run place-1, cell areas run synth-1)
+
+   ================  ==================  ==========  ===========  =============
+   Unit              x (um)              Width (um)  Cells (um2)  Macros N, S
+   ================  ==================  ==========  ===========  =============
+   Front end         2.16 to 8.97        6.81        201.6        --
+   First box sum     8.97 to 86.22       77.25       2,143.6      4, 5
+   Coefficient unit  86.22 to 116.94     30.72       2,149.7      --
+   Second box sum    116.94 to 194.18    77.25       1,887.8      4, 5
+   Tone and detail   194.18 to 228.63    34.44       1,357.7      2, 2
+   Output            228.63 to 235.44    6.81        198.7        --
+   ================  ==================  ==========  ===========  =============
+
+The coefficient column is sized before the macro rows, from the unit's own
+cell area at 60% density over the full core height: 2,149.7 um2 / (0.60 x
+116.64 um) = 30.72 um. In run place-1 the cells in the column fill 46.8% of
+its row area, and the densest 10 um bin of the block is at 63%. Global
+placement runs at a target density of 62%.
+
+12.2 Macro rows
+---------------
+
+Each unit's macros are found by master name and instance path, sorted by
+instance name and split into a north and a south row. Every signal pin of the
+kit macros lies on the west edge of the LEF, so a macro placed R0 has its pins
+to the west and one placed MY to the east. Every channel has a macro on each
+side with its pins toward it, and a macro between two channels stands back to
+back with its neighbour. A row with an odd count turns its end macro towards
+the coefficient column, which then serves as its channel. Origins lie on the
+site grid (0.054 um) in x and on the M4 track pitch in y.
+
+.. table:: Macro rows (run place-1)
+
+   ================  =============================================  ==============
+   Row               Macros, west to east                           Channels (um)
+   ================  =============================================  ==============
+   First box sum N   two column-sum 128x64, history rows 0 and 1    2 of 21.74
+                     (64x64)
+   First box sum S   history rows 2 to 6 (64x64), the last facing   2 of 17.54
+                     the coefficient column
+   Second box sum N  two column-sum 128x64, coefficient-history     2 of 21.74
+                     rows 0 and 1 (128x64)
+   Second box sum S  coefficient-history rows 2 to 6 (128x64), the  2 of 17.54
+                     first facing the coefficient column
+   Tone N            histogram lane 0 (128x64), curve lane 0        1 of 17.56
+                     (256x32)
+   Tone S            histogram lane 1, curve lane 1                 1 of 17.56
+   ================  =============================================  ==============
+
+A channel holds the address, data and output registers of its two macros and
+gets taps, so it is at least 15 um wide. Each unit is as wide as its widest
+row at that minimum. Half of the spare width of the core (27.24 um) then
+widens every channel of the widest rows, by at most 5 um (2.72 um in run
+place-1), and the rest goes to the front end and output columns. The
+north rows of the box sums hold one macro fewer than the south rows, so their
+channels are wider.
+
+The macros are 8.36 um wide and 28.0 um (64x64), 33.6 um (128x64) and 42.0 um
+(256x32) tall. The central band between the rows runs from y = 44.16 um to
+76.80 um, set by the curve macros. The column-sum words of both box sums run
+east along this band.
+
+12.3 Pins
+---------
+
+The stream pins enter the central band on M4, 1 um clear of the macro rows.
+Every other pin stands on the north edge on M5, above the coefficient column,
+where no macro stands. Both data buses are placed as groups. The pin placer
+keeps two tracks (0.096 um) between pins, so the length that an edge's pins
+need is its pin count times 0.096 um.
+
+.. table:: Pins by edge (run place-1)
+
+   =====  ==========================================  ====  ==================  =======  ======
+   Edge   Interfaces                                  Pins  Region (um)         Length   Needed
+                                                                                (um)     (um)
+   =====  ==========================================  ====  ==================  =======  ======
+   West   input stream                                69    y 45.16 to 75.80    30.64    6.6
+   East   output stream                               69    y 45.16 to 75.80    30.64    6.6
+   North  APB (88), irq, clocks and resets (4),       127   x 86.22 to 116.94   30.72    12.2
+          scan (34)
+   =====  ==========================================  ====  ==================  =======  ======
+
+12.4 Taps and keep-outs
+-----------------------
+
+TAPCELL_ASAP7_75t_L cells serve as taps, 25 um apart in every row, and as
+endcaps at the row ends and macro edges. Run place-1 has 944 taps and 4,432
+endcaps (156.8 um2). Every macro has a halo of 1 um that holds no cell and no
+tap. The last 3 um of every channel at its mouth on the central band carry a
+soft placement blockage, so that the wires into the channel have room. The
+mouth lies at the inner edge of the shorter of the channel's two macros.
+
+13 Clock tree and scan
+======================
+
+13.1 Clock tree
+---------------
+
+core_clk enters on the north edge above the coefficient column. Its tree runs
+down the column to a trunk along the central band, and branches leave the
+trunk north and south into each macro channel and across the coefficient
+column. The clock pins of the SRAMs (rclk and wclk of every fakeregfile, clk of
+every fakeram7) are sinks of the same tree as the registers and are balanced
+with them, so there is no separate macro tree and no latency offset. Tree
+buffers are LVT cells, and the tree is built with the wire RC of M5 and above.
+apb_pclk drives only the register file and the APB-domain flops below the
+north pins. The tree is not built yet, and run place-1 is timed with ideal
+clocks.
+
+Every clock gate is an ICGx1 cell behind ``dde_clock_gate``, with its test
+enable on scan_en, so every gate is open during scan shift. Synthesis run
+synth-1 holds 11 gates: one each in the front end, both box sums, the output
+unit, the tone pipeline and the curve builder, three in the coefficient unit
+(one common and one per lane) and two in the register copy (holding and
+shadow registers).
+
+13.2 Scan
+---------
+
+Synthesis maps every register to DFFHQN cells, because DFFHQx4 has no scan
+twin. Before global placement each of these flops outside a synchronizer is
+swapped for the SDFH cell of the same drive and Vt, with SE on scan_en, so that
+the placer sees the final cell size. After global placement the flops are
+stitched by location. The core-domain flops are sorted west to east and cut
+into 15 columns of equal count, which are chains 0 to 14 from west to east.
+Each chain runs south through the west half of its column and back north
+through the east half, so both ends lie near the north pins. Chain 15 holds
+every flop of the APB domain. The flops of the two reset synchronizers and of
+the eight crossing synchronizers stay plain DFFHQN cells and are on no chain.
+The RTL ties scan_out to 0, and stitching replaces each tie with the last
+flop of its chain.
+
+ASAP7 scan flops have only a QN output, so each chain runs from QN to SI and
+the data is inverted at every stage. Test patterns must account for the
+inversion.
+
+.. table:: Scan chains (run place-1)
+
+   ========  ==========  ===============================
+   Chain     Clock       Flops
+   ========  ==========  ===============================
+   0 to 14   core_clk    582 or 583 each, 8,736 in all
+   15        apb_pclk    436
+   none      both        26 synchronizer flops
+   ========  ==========  ===============================
+
+14 Power grid and IR drop
+=========================
+
+Signals use M1 to M7, and M8 and M9 carry only power. Power enters from the
+chip grid at the ends of the M9 straps on the north and south edges, and the
+sign-off configuration names exactly these 44 points (11 straps of each supply,
+fed at both ends) as the supply sources. The grid is built from the following
+straps, each pitch being that of one supply net.
+
+.. table:: Grid straps
+
+   ======  ==========  =========  =========  ==========================================
+   Layer   Direction   Width      Pitch      Role
+   ======  ==========  =========  =========  ==========================================
+   M1, M2  horizontal  0.018 um   0.54 um    followpins on every cell row
+   M5      vertical    0.12 um    5.4 um     mesh, tied to M2 by stacked vias
+   M6      horizontal  0.288 um   5.4 um     mesh
+   M7      vertical    0.544 um   10.8 um    sparse straps
+   M8      horizontal  1.6 um     21.6 um    wide straps
+   M9      vertical    1.6 um     21.6 um    wide straps, extended to the die edge
+   ======  ==========  =========  =========  ==========================================
+
+M3 and M4 carry no straps. Each macro is reached by M5 straps 0.12 um wide at
+a pitch of 2.16 um laid over it and connected down to its M4 supply pins and
+up to M6. The V6 and V8 via arrays use a wider cut pitch (0.08 um and
+0.114 um) than their defaults, which break the kit's cut-spacing rules.
+
+The macro power is the specification's figure, and the logic power is an
+estimate from the timer's power report on the database of run place-1 at the
+typical corner (0.70 V) and 1.0 GHz, with an activity of 0.1 on the inputs
+propagated through the logic and ideal clocks. The clock tree is not built
+yet and is given an allowance.
+
+.. table:: Power estimate at 1.0 GHz
+
+   ================================  ========  ======================
+   Load                              Power     Basis
+   ================================  ========  ======================
+   20 fakeregfile macros at 1.5 mW   30.0 mW   specification
+   2 fakeram7 macros at 1.0 mW       2.0 mW    specification
+   flops, logic and clock gates      50 mW     estimate, run place-1
+   clock tree                        5 mW      estimate
+   total                             87 mW     124 mA a rail
+   ================================  ========  ======================
+
+The limit is a static drop of 3% of the supply on each rail, 21 mV at 0.70 V.
+All current enters at the north and south edges, so it flows through the
+vertical straps (M5, M7 and M9 in parallel). With the layer resistances of the
+flow's wire rules these give each rail a sheet resistance of about 2.6 ohm per
+square over the block. The logic current spread over the full height, and the
+macro current drawn within 34 um of the edges, then give a drop of about 18 mV
+at the middle of the block, 2.5% of the supply (estimate). By this estimate
+the grid takes about 2.5 of the 3 points, before via resistance and the
+local drop of the followpins. The sign-off figure, taken at the power of the
+simulated workload, replaces the estimate.
+
+15 Main sizes and margins
+=========================
+
+The RTL is timed against the rev B period of 1.000 ns at the slow corner. A
+register-to-register path at that period is shared out as follows, with the
+5% OCV applied to the clock-to-Q and logic delay. The SRAM figures rest on the
+kit's typical-only views and are estimates.
+
+.. table:: Clock period budget at 1.000 ns
+
+   ===============================================  ===========
+   Item                                             Budget
+   ===============================================  ===========
+   period                                           1,000 ps
+   setup uncertainty                                30 ps
+   library setup, SDFHx1                            28 ps
+   clock-to-Q, SDFHx1 (run place-1)                 about 80 ps
+   OCV, 5% of clock-to-Q and logic                  about 45 ps
+   logic                                            about 817 ps
+   SRAM clock-to-output, typical                    218 ps
+   SRAM clock-to-output with its 10% derate         240 ps
+   logic after an SRAM read                         about 670 ps
+   SRAM input setup, typical                        50 ps
+   logic before an SRAM input                       about 795 ps
+   ===============================================  ===========
+
+Once the clock tree is built, the skew between launch and capture and the
+derate on the clock paths beyond their common point also come out of the logic
+share. Port budgets count from the mean clock arrival at the registers, so the
+insertion delay of the tree is not charged to them.
+
+.. table:: Port budgets
+
+   ============================================  ====================  ========================
+   Ports                                         Outside the block     Left inside at 1.000 ns
+   ============================================  ====================  ========================
+   ``s_axis_*`` inputs and s_axis_tready         45% of the period     520 ps
+   ``m_axis_*`` outputs and m_axis_tready        40% of the period     570 ps
+   ``apb_*`` and irq, both modes                 4.5 ns                5.47 ns
+   scan_en, scan_mode and chains 0 to 14, func   45% in, 40% out       520 ps, 570 ps
+   chain 15 ports, func                          45% in, 40% out       5.47 ns, 5.97 ns
+                                                 of 10 ns
+   core_rst_n, apb_presetn                       45% of the period     one core period to
+                                                                       the synchronizer
+   every other port, shift                       45% of 10 ns          5.47 ns
+   ============================================  ====================  ========================
+
+The remaining margins are given below.
+
+.. table:: Margins
+
+   ===================================  ================================  ===================================
+   Quantity                             Limit                             Value
+   ===================================  ================================  ===================================
+   placed setup WNS at 1.000 ns         -50 ps or better                  -21.3 ps, 3 endpoints below 0
+                                                                          (run place-1)
+   latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4)
+   SLVT cells                           25% of standard cells, 15,212     0 (run place-1, repaired at
+                                        of 60,849 in run place-1          1.0416 ns)
+   rev B ECO, changed or added          3% of instances, 1,888 of         recounted on rev A's routed
+   instances                            62,954 in run synth-1             database
+   static IR drop                       3% a rail                         2.5% (estimate, section 14)
+   ===================================  ================================  ===================================
+
+In run place-1 the three failing endpoints lie in the tone unit: the product
+stage of the curve builder (-21.3 ps) and the histogram count increment into
+the write data of lane 0's macro (-17.0 ps and -16.5 ps, resting on the
+typical SRAM setup). Hold at the fast corner is -10.0 ps in the same run,
+before the clock tree is built.
