@@ -1,0 +1,31 @@
+# ==============================================================
+# ci.mk : continuous-integration targets
+# ==============================================================
+
+SIGNOFF_CONFIG  ?= signoff/$(DESIGN).toml
+CI_FLOORPLAN    ?= build/$(DESIGN)/2_floorplan.odb
+CI_PLACED       ?= build/$(DESIGN)/3_1_place_gp.odb
+CI_OPENROAD     ?= openroad -no_init -no_splash -exit
+
+.PHONY: ci ci-signoff ci-early check-targets
+
+# Steps run in this order whatever -j says, and the first failure stops
+# the rest.
+ci:
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory check-targets
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-early:
+	@test -f $(CI_PLACED) || { echo "ci-early: $(CI_PLACED) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED)
+
+check-targets:
+	@test -f $(CI_FLOORPLAN) || { echo "check-targets: $(CI_FLOORPLAN) is missing"; exit 1; }
+	@test -f $(CI_PLACED) || { echo "check-targets: $(CI_PLACED) is missing"; exit 1; }
+	FLOORPLAN_ODB=$(CI_FLOORPLAN) PLACED_ODB=$(CI_PLACED) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    $(CI_OPENROAD) scripts/check_targets.tcl

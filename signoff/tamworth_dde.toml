@@ -1,0 +1,199 @@
+# ==============================================================
+# tamworth_dde.toml : sign-off configuration of tamworth_dde
+# ==============================================================
+
+include = "signoff/tamworth_dde.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/tamworth_dde/1_synth.v"
+odb   = "build/tamworth_dde/6_final.odb"
+gds   = "build/tamworth_dde/6_final.gds"
+
+# ==============================================================
+# Modes
+# ==============================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tamworth_dde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tamworth_dde_shift.sdc"]
+
+# ==============================================================
+# Macros
+# ==============================================================
+
+# The kit's fakeregfile models have other ports than their LEF, so
+# every macro is simulated from the project's own model.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement, and the RTL ties scan_out low"
+
+# ==============================================================
+# Ports without logic
+# ==============================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_pready"]
+reason = "APB transfers never wait, so PREADY is tied high"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register field reaches these read data bits, and the ID value is 0 in them"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+    "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]",
+    "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+    "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+]
+reason = "output pixels are 12 bits wide in 16-bit fields whose top four bits are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "every register is a whole word, and the register file ignores the protection type"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "apb_pstrb[3]",
+    "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+    "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "no writable register field reaches byte lane 3"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+    "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[62]", "s_axis_tdata[63]",
+]
+reason = "input pixels are 14 bits wide in 16-bit fields, and bits 15 and 14 of each field are ignored"
+
+# ==============================================================
+# Crossings
+# ==============================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_regs.copy.request_reg",
+    "u_regs.events.toggle[*]_reg",
+    "u_frontend.busy_reg",
+    "u_tone.builder.ready_reg",
+    "u_regs.link.core_up_reg",
+]
+reason = "core levels into two-stage synchronizers on apb_pclk: the copy request, the frame-done and stream-error toggles, STATUS.BUSY, STATUS.CORE_READY and the core's reset state"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_regs.copy.acknowledge_reg",
+    "u_regs.events.toggle_seen[*]_reg",
+    "u_regs.enable_reg",
+    "u_regs.link.link_up_reg",
+]
+reason = "APB levels into two-stage synchronizers on core_clk: the copy acknowledge, the event toggles returned, CTRL.ENABLE and the APB domain's reset state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.copy.holding[*]_reg"]
+to     = ["u_regs.copy.shadow[*]_reg"]
+reason = "the holding register is stable while the copy acknowledge is high, and the shadow banks' clock gate opens only on the acknowledge out of its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset port is asserted asynchronously and released through its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset from its port during shift"
+
+# ==============================================================
+# Power
+# ==============================================================
+
+[power]
+workload = "test=workload"
+
+# The chip grid feeds both supplies at the ends of their M9 straps on
+# the north and south edges, as the floorplan lays them out.
+sources.VDD = [
+    ["M9", 8.760, 120.160],
+    ["M9", 8.760, 0.800],
+    ["M9", 30.360, 120.160],
+    ["M9", 30.360, 0.800],
+    ["M9", 51.960, 120.160],
+    ["M9", 51.960, 0.800],
+    ["M9", 73.560, 120.160],
+    ["M9", 73.560, 0.800],
+    ["M9", 95.160, 120.160],
+    ["M9", 95.160, 0.800],
+    ["M9", 116.760, 120.160],
+    ["M9", 116.760, 0.800],
+    ["M9", 138.360, 120.160],
+    ["M9", 138.360, 0.800],
+    ["M9", 159.960, 120.160],
+    ["M9", 159.960, 0.800],
+    ["M9", 181.560, 120.160],
+    ["M9", 181.560, 0.800],
+    ["M9", 203.160, 120.160],
+    ["M9", 203.160, 0.800],
+    ["M9", 224.760, 120.160],
+    ["M9", 224.760, 0.800],
+]
+
+sources.VSS = [
+    ["M9", 6.160, 120.160],
+    ["M9", 6.160, 0.800],
+    ["M9", 27.760, 120.160],
+    ["M9", 27.760, 0.800],
+    ["M9", 49.360, 120.160],
+    ["M9", 49.360, 0.800],
+    ["M9", 70.960, 120.160],
+    ["M9", 70.960, 0.800],
+    ["M9", 92.560, 120.160],
+    ["M9", 92.560, 0.800],
+    ["M9", 114.160, 120.160],
+    ["M9", 114.160, 0.800],
+    ["M9", 135.760, 120.160],
+    ["M9", 135.760, 0.800],
+    ["M9", 157.360, 120.160],
+    ["M9", 157.360, 0.800],
+    ["M9", 178.960, 120.160],
+    ["M9", 178.960, 0.800],
+    ["M9", 200.560, 120.160],
+    ["M9", 200.560, 0.800],
+    ["M9", 222.160, 120.160],
+    ["M9", 222.160, 0.800],
+]
