@@ -1,0 +1,125 @@
+# ==============================================================
+# Makefile : implementation flow of tamworth_dde
+# ==============================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -ec
+.DEFAULT_GOAL  := place
+
+DESIGN         := tamworth_dde
+THREADS        ?= 8
+FLOW_HOME      ?= /opt/orfs/flow
+BUILD          ?= build/$(DESIGN)
+LOGS           := $(BUILD)/logs
+REPORTS        := $(BUILD)/reports
+STAMPS         := $(BUILD)/stamps
+
+# Rev A period by default; CORE_PERIOD_PS=1000 gives rev B
+CORE_PERIOD_PS ?= 1041.6
+SYNTH_PERIOD_PS ?= 1000
+
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC       ?= flow/constraints/$(DESIGN)_func.sdc
+SHIFT_SDC      ?= flow/constraints/$(DESIGN)_shift.sdc
+
+export FLOW_HOME THREADS CORE_PERIOD_PS FUNC_SDC SHIFT_SDC
+export DESIGN_TOP := $(DESIGN)
+export BUILD_DIR  := $(BUILD)
+export YOSYS_MAX_THREADS := $(THREADS)
+
+OPENROAD       := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIMED           = /usr/bin/time -f "%e s, %M kB" -o $(LOGS)/$(basename $(@F)).time
+LIBRARY        := flow/lib/platform.tcl flow/lib/openroad.tcl flow/$(DESIGN)/setup.tcl
+
+-include mk/ci.mk
+-include sim/kit_cells.mk
+
+# ==============================================================
+# Content stamps
+# ==============================================================
+
+# A stage's stamp holds the hash of its inputs and settings, and is
+# rewritten only when they change, so a touched but unchanged file
+# redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_PERIOD_PS),$(RTL_FILES) flow/yosys/synth.tcl flow/lib/platform.tcl)
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
+	$(call stamp,,$< flow/scripts/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(LIBRARY))
+
+$(STAMPS)/place_global: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(CORE_PERIOD_PS),$< $(BUILD)/synth/sync_instances.txt flow/scripts/place_global.tcl flow/lib/scan.tcl $(FUNC_SDC) $(LIBRARY))
+
+$(STAMPS)/place: $(BUILD)/3_1_place_gp.odb FORCE
+	$(call stamp,$(CORE_PERIOD_PS),$< flow/scripts/place.tcl $(FUNC_SDC) $(LIBRARY))
+
+# ==============================================================
+# Stages
+# ==============================================================
+
+.PHONY: synth floorplan place_global place place_reports ci-flow clean_flow
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place_global: $(BUILD)/3_1_place_gp.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	RTL_FILES="$(RTL_FILES)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	    $(TIMED) yosys -c flow/yosys/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log > /dev/null
+
+$(BUILD)/3_1_place_gp.odb: $(STAMPS)/place_global
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/place_global.tcl 2>&1 | tee $(LOGS)/3_1_place_gp.log > /dev/null
+
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log > /dev/null
+
+# ==============================================================
+# Reports
+# ==============================================================
+
+# Rev B (1000 ps) and rev A (1041.6 ps) timing of the same placement
+PLACE_REPORTS  := $(REPORTS)/place_timing_1000.txt $(REPORTS)/place_timing_1041p6.txt
+
+place_reports: $(PLACE_REPORTS) $(REPORTS)/place.png
+
+$(REPORTS)/place_timing_%.txt: $(BUILD)/3_place.odb flow/scripts/report_place.tcl $(FUNC_SDC)
+	CORE_PERIOD_PS=$(subst p,.,$*) $(OPENROAD) flow/scripts/report_place.tcl 2>&1 \
+	    | tee $(LOGS)/report_place_$*.log > /dev/null
+
+$(REPORTS)/place.png: $(BUILD)/3_place.odb flow/scripts/place_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/place_image.tcl \
+	    > $(LOGS)/place_image.log 2>&1
+	test -s $@
+
+# ==============================================================
+# Continuous integration
+# ==============================================================
+
+# Synthesis to global placement, then the constraint, macro and supply
+# checks on the globally placed database in both modes
+ci-flow: $(BUILD)/3_1_place_gp.odb
+	CHECK_MODE=func  CHECK_STAGE=3_1_place_gp $(OPENROAD) flow/scripts/ci_check.tcl 2>&1 \
+	    | tee $(LOGS)/ci_check_func.log | grep -E "^(FAIL|ci flow check)"
+	CHECK_MODE=shift CHECK_STAGE=3_1_place_gp $(OPENROAD) flow/scripts/ci_check.tcl 2>&1 \
+	    | tee $(LOGS)/ci_check_shift.log | grep -E "^(FAIL|ci flow check)"
+
+clean_flow:
+	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/synth $(BUILD)/liberty
