@@ -16,7 +16,6 @@ STAMPS         := $(BUILD)/stamps
 
 # Rev A period by default; CORE_PERIOD_PS=1000 gives rev B
 CORE_PERIOD_PS ?= 1041.6
-SYNTH_PERIOD_PS ?= 1000
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FUNC_SDC       ?= flow/constraints/$(DESIGN)_func.sdc
@@ -51,7 +50,7 @@ endef
 FORCE:
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(SYNTH_PERIOD_PS),$(RTL_FILES) flow/yosys/synth.tcl flow/lib/platform.tcl)
+	$(call stamp,,$(RTL_FILES) flow/yosys/synth.tcl flow/lib/platform.tcl)
 
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v FORCE
 	$(call stamp,,$< flow/scripts/floorplan.tcl flow/$(DESIGN)/floorplan.tcl $(LIBRARY))
@@ -76,7 +75,8 @@ place: $(BUILD)/3_place.odb
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
-	RTL_FILES="$(RTL_FILES)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	@mkdir -p $(BUILD)/tmp
+	RTL_FILES="$(RTL_FILES)" TMPDIR=$(abspath $(BUILD))/tmp \
 	    $(TIMED) yosys -c flow/yosys/synth.tcl -l $(LOGS)/1_synth.log > /dev/null
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan

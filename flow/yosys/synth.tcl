@@ -10,7 +10,6 @@ source $flow_dir/lib/platform.tcl
 set top       $::env(DESIGN_TOP)
 set out_dir   $::env(BUILD_DIR)
 set rtl_files $::env(RTL_FILES)
-set period_ps $::env(SYNTH_PERIOD_PS)
 set threads   $::env(THREADS)
 set work_dir  $out_dir/synth
 
@@ -104,7 +103,24 @@ puts $file "set_driving_cell [lindex $buffer_cell 0]"
 puts $file "set_load 3.9"
 close $file
 
-abc -D $period_ps -constr $constraints {*}$lib_args {*}$dont_use_args
+# The default ABC script runs dc2, which turns the Kogge-Stone carry trees
+# into ripple chains, and its -D target lets paths grow to the full period.
+# This script maps for minimum delay and sizes without a delay target.
+set abc_script $work_dir/abc.script
+set file [open $abc_script w]
+puts $file "strash"
+puts $file "&get -n"
+puts $file "&st"
+puts $file "&dch"
+puts $file "&nf -p"
+puts $file "&put"
+puts $file "buffer"
+puts $file "upsize"
+puts $file "dnsize"
+puts $file "stime -p"
+close $file
+
+abc -script $abc_script -constr $constraints {*}$lib_args {*}$dont_use_args
 
 splitnets
 opt_clean -purge
@@ -179,7 +195,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set report [open $out_dir/reports/synth_stat.txt w]
-puts $report "Synthesis of $top at SS LVT, ABC delay target $period_ps ps\n"
+puts $report "Synthesis of $top at SS LVT, delay-optimal ABC mapping\n"
 puts $report [format "%-12s %8s %12s" class cells area_um2]
 set cells 0
 set area 0.0
