@@ -7,18 +7,28 @@ CI_FLOORPLAN    ?= build/$(DESIGN)/2_floorplan.odb
 CI_PLACED       ?= build/$(DESIGN)/3_1_place_gp.odb
 CI_OPENROAD     ?= openroad -no_init -no_splash -exit
 
-.PHONY: ci ci-signoff ci-early check-targets
+.PHONY: ci ci-model ci-signoff ci-checks ci-early check-targets
 
 # Steps run in this order whatever -j says, and the first failure stops
 # the rest.
 ci:
+	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory ci-checks
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-targets
 
+ci-model:
+	python3 -m unittest model.test_model
+	python3 model/gen_cases.py --check
+
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+ci-checks:
+	bash tests/xcheck/run.sh
+	bash tests/lanes/run.sh
 
 ci-early:
 	@test -f $(CI_PLACED) || { echo "ci-early: $(CI_PLACED) is missing"; exit 1; }

@@ -149,51 +149,51 @@ workload = "test=workload"
 # The chip grid feeds both supplies at the ends of their M9 straps on
 # the north and south edges, as the floorplan lays them out.
 sources.VDD = [
-    ["M9", 8.760, 120.160],
+    ["M9", 8.760, 122.320],
     ["M9", 8.760, 0.800],
-    ["M9", 30.360, 120.160],
+    ["M9", 30.360, 122.320],
     ["M9", 30.360, 0.800],
-    ["M9", 51.960, 120.160],
+    ["M9", 51.960, 122.320],
     ["M9", 51.960, 0.800],
-    ["M9", 73.560, 120.160],
+    ["M9", 73.560, 122.320],
     ["M9", 73.560, 0.800],
-    ["M9", 95.160, 120.160],
+    ["M9", 95.160, 122.320],
     ["M9", 95.160, 0.800],
-    ["M9", 116.760, 120.160],
+    ["M9", 116.760, 122.320],
     ["M9", 116.760, 0.800],
-    ["M9", 138.360, 120.160],
+    ["M9", 138.360, 122.320],
     ["M9", 138.360, 0.800],
-    ["M9", 159.960, 120.160],
+    ["M9", 159.960, 122.320],
     ["M9", 159.960, 0.800],
-    ["M9", 181.560, 120.160],
+    ["M9", 181.560, 122.320],
     ["M9", 181.560, 0.800],
-    ["M9", 203.160, 120.160],
+    ["M9", 203.160, 122.320],
     ["M9", 203.160, 0.800],
-    ["M9", 224.760, 120.160],
+    ["M9", 224.760, 122.320],
     ["M9", 224.760, 0.800],
 ]
 
 sources.VSS = [
-    ["M9", 6.160, 120.160],
+    ["M9", 6.160, 122.320],
     ["M9", 6.160, 0.800],
-    ["M9", 27.760, 120.160],
+    ["M9", 27.760, 122.320],
     ["M9", 27.760, 0.800],
-    ["M9", 49.360, 120.160],
+    ["M9", 49.360, 122.320],
     ["M9", 49.360, 0.800],
-    ["M9", 70.960, 120.160],
+    ["M9", 70.960, 122.320],
     ["M9", 70.960, 0.800],
-    ["M9", 92.560, 120.160],
+    ["M9", 92.560, 122.320],
     ["M9", 92.560, 0.800],
-    ["M9", 114.160, 120.160],
+    ["M9", 114.160, 122.320],
     ["M9", 114.160, 0.800],
-    ["M9", 135.760, 120.160],
+    ["M9", 135.760, 122.320],
     ["M9", 135.760, 0.800],
-    ["M9", 157.360, 120.160],
+    ["M9", 157.360, 122.320],
     ["M9", 157.360, 0.800],
-    ["M9", 178.960, 120.160],
+    ["M9", 178.960, 122.320],
     ["M9", 178.960, 0.800],
-    ["M9", 200.560, 120.160],
+    ["M9", 200.560, 122.320],
     ["M9", 200.560, 0.800],
-    ["M9", 222.160, 120.160],
+    ["M9", 222.160, 122.320],
     ["M9", 222.160, 0.800],
 ]
