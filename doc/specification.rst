@@ -566,25 +566,24 @@ The outline is a rectangle twice as wide as it is tall, with the stream edges
 area at 52% utilization. The height is rounded to a multiple of 2.16 um, the
 common pitch of the cell rows (0.27 um) and the M4 tracks (0.048 um), so that
 macros flush with the north edge keep their pins on track. The core keeps a
-margin of 2.16 um to the die edge. Figures from the first full synthesis come
-from run synth-1, and those of the floorplan and first placement built on it
-from run place-1.
+margin of 2.16 um to the die edge. Implementation figures come from run
+place-2, the synthesis, floorplan and placement of the current netlist.
 
 .. table:: Outline
 
    ====================================  ==================  ========
    Quantity                              Value               Run
    ====================================  ==================  ========
-   standard cells                        8,278.9 um2         synth-1
-   macros, 22 from their LEF             5,992.4 um2         synth-1
-   core area at 52%                      27,444.8 um2
-   core height, (area / 2)^0.5           117.14 um
-   core height, 54 steps of 2.16 um      116.64 um           place-1
-   core width                            233.28 um           place-1
-   core area                             27,209.8 um2        place-1
-   die                                   237.60 x 120.96 um  place-1
-   utilization, cells and macros         52.4%               place-1
-   utilization with taps and endcaps     53.0%               place-1
+   standard cells                        8,699.8 um2         place-2
+   macros, 22 from their LEF             5,992.4 um2         place-2
+   core area at 52%                      28,254.2 um2
+   core height, (area / 2)^0.5           118.86 um
+   core height, 55 steps of 2.16 um      118.80 um           place-2
+   core width                            237.60 um           place-2
+   core area                             28,226.9 um2        place-2
+   die                                   241.92 x 123.12 um  place-2
+   utilization, cells and macros         52.1%               place-2
+   utilization with taps and endcaps     52.6%               place-2
    ====================================  ==================  ========
 
 12.1 Unit columns
@@ -595,26 +594,26 @@ and second box sums stand between macro rows flush with the north and south
 core edges. The coefficient unit has a full-height column with no macro, and
 the tone unit carries its four macros at the east end. The front end and the
 output unit share what remains of the width, and their logic spreads into the
-central band between the macro rows. The register file (344.4 um2) has no
+central band between the macro rows. The register file (348.8 um2) has no
 column of its own and is left to the placer.
 
-.. table:: Unit columns (run place-1, cell areas run synth-1)
+.. table:: Unit columns (run place-2)
 
    ================  ==================  ==========  ===========  =============
    Unit              x (um)              Width (um)  Cells (um2)  Macros N, S
    ================  ==================  ==========  ===========  =============
-   Front end         2.16 to 8.97        6.81        201.6        --
-   First box sum     8.97 to 86.22       77.25       2,143.6      4, 5
-   Coefficient unit  86.22 to 116.94     30.72       2,149.7      --
-   Second box sum    116.94 to 194.18    77.25       1,887.8      4, 5
-   Tone and detail   194.18 to 228.63    34.44       1,357.7      2, 2
-   Output            228.63 to 235.44    6.81        198.7        --
+   Front end         2.16 to 9.12        6.96        200.6        --
+   First box sum     9.12 to 86.49       77.37       2,163.4      4, 5
+   Coefficient unit  86.49 to 120.93     34.44       2,455.0      --
+   Second box sum    120.93 to 198.30    77.37       1,846.6      4, 5
+   Tone and detail   198.30 to 232.80    34.50       1,496.6      2, 2
+   Output            232.80 to 239.76    6.96        193.7        --
    ================  ==================  ==========  ===========  =============
 
 The coefficient column is sized before the macro rows, from the unit's own
-cell area at 60% density over the full core height: 2,149.7 um2 / (0.60 x
-116.64 um) = 30.72 um. In run place-1 the cells in the column fill 46.8% of
-its row area, and the densest 10 um bin of the block is at 63%. Global
+cell area at 60% density over the full core height: 2,455.0 um2 / (0.60 x
+118.80 um) = 34.44 um. In run place-2 the cells in the column fill 45.0% of
+its row area, and the densest 10 um bin of the block is at 64%. Global
 placement runs at a target density of 62%.
 
 12.2 Macro rows
@@ -629,35 +628,35 @@ back with its neighbour. A row with an odd count turns its end macro towards
 the coefficient column, which then serves as its channel. Origins lie on the
 site grid (0.054 um) in x and on the M4 track pitch in y.
 
-.. table:: Macro rows (run place-1)
+.. table:: Macro rows (run place-2)
 
    ================  =============================================  ==============
    Row               Macros, west to east                           Channels (um)
    ================  =============================================  ==============
-   First box sum N   two column-sum 128x64, history rows 0 and 1    2 of 21.74
+   First box sum N   two column-sum 128x64, history rows 0 and 1    2 of 21.80
                      (64x64)
-   First box sum S   history rows 2 to 6 (64x64), the last facing   2 of 17.54
+   First box sum S   history rows 2 to 6 (64x64), the last facing   2 of 17.59
                      the coefficient column
-   Second box sum N  two column-sum 128x64, coefficient-history     2 of 21.74
+   Second box sum N  two column-sum 128x64, coefficient-history     2 of 21.80
                      rows 0 and 1 (128x64)
-   Second box sum S  coefficient-history rows 2 to 6 (128x64), the  2 of 17.54
+   Second box sum S  coefficient-history rows 2 to 6 (128x64), the  2 of 17.59
                      first facing the coefficient column
-   Tone N            histogram lane 0 (128x64), curve lane 0        1 of 17.56
+   Tone N            histogram lane 0 (128x64), curve lane 0        1 of 17.62
                      (256x32)
-   Tone S            histogram lane 1, curve lane 1                 1 of 17.56
+   Tone S            histogram lane 1, curve lane 1                 1 of 17.62
    ================  =============================================  ==============
 
 A channel holds the address, data and output registers of its two macros and
 gets taps, so it is at least 15 um wide. Each unit is as wide as its widest
-row at that minimum. Half of the spare width of the core (27.24 um) then
-widens every channel of the widest rows, by at most 5 um (2.72 um in run
-place-1), and the rest goes to the front end and output columns. The
+row at that minimum. Half of the spare width of the core (27.84 um) then
+widens every channel of the widest rows, by at most 5 um (2.78 um in run
+place-2), and the rest goes to the front end and output columns. The
 north rows of the box sums hold one macro fewer than the south rows, so their
 channels are wider.
 
 The macros are 8.36 um wide and 28.0 um (64x64), 33.6 um (128x64) and 42.0 um
 (256x32) tall. The central band between the rows runs from y = 44.16 um to
-76.80 um, set by the curve macros. The column-sum words of both box sums run
+78.96 um, set by the curve macros. The column-sum words of both box sums run
 east along this band.
 
 12.3 Pins
@@ -669,15 +668,15 @@ where no macro stands. Both data buses are placed as groups. The pin placer
 keeps two tracks (0.096 um) between pins, so the length that an edge's pins
 need is its pin count times 0.096 um.
 
-.. table:: Pins by edge (run place-1)
+.. table:: Pins by edge (run place-2)
 
    =====  ==========================================  ====  ==================  =======  ======
    Edge   Interfaces                                  Pins  Region (um)         Length   Needed
                                                                                 (um)     (um)
    =====  ==========================================  ====  ==================  =======  ======
-   West   input stream                                69    y 45.16 to 75.80    30.64    6.6
-   East   output stream                               69    y 45.16 to 75.80    30.64    6.6
-   North  APB (88), irq, clocks and resets (4),       127   x 86.22 to 116.94   30.72    12.2
+   West   input stream                                69    y 45.16 to 77.96    32.80    6.6
+   East   output stream                               69    y 45.16 to 77.96    32.80    6.6
+   North  APB (88), irq, clocks and resets (4),       127   x 86.49 to 120.93   34.44    12.2
           scan (34)
    =====  ==========================================  ====  ==================  =======  ======
 
@@ -685,8 +684,8 @@ need is its pin count times 0.096 um.
 -----------------------
 
 TAPCELL_ASAP7_75t_L cells serve as taps, 25 um apart in every row, and as
-endcaps at the row ends and macro edges. Run place-1 has 944 taps and 4,432
-endcaps (156.8 um2). Every macro has a halo of 1 um that holds no cell and no
+endcaps at the row ends and macro edges. Run place-2 has 980 taps and 4,448
+endcaps (158.3 um2). Every macro has a halo of 1 um that holds no cell and no
 tap. The last 3 um of every channel at its mouth on the central band carry a
 soft placement blockage, so that the wires into the channel have room. The
 mouth lies at the inner edge of the shorter of the channel's two macros.
@@ -705,14 +704,14 @@ every fakeram7) are sinks of the same tree as the registers and are balanced
 with them, so there is no separate macro tree and no latency offset. Tree
 buffers are LVT cells, and the tree is built with the wire RC of M5 and above.
 apb_pclk drives only the register file and the APB-domain flops below the
-north pins. The tree is not built yet, and run place-1 is timed with ideal
+north pins. The tree is not built yet, and run place-2 is timed with ideal
 clocks.
 
 Every clock gate is an ICGx1 cell behind ``dde_clock_gate``, with its test
-enable on scan_en, so every gate is open during scan shift. Synthesis run
-synth-1 holds 11 gates: one each in the front end, both box sums, the output
-unit, the tone pipeline and the curve builder, three in the coefficient unit
-(one common and one per lane) and two in the register copy (holding and
+enable on scan_en, so every gate is open during scan shift. The netlist of
+run place-2 holds 11 gates: one each in the front end, both box sums, the
+output unit, the tone pipeline and the curve builder, three in the coefficient
+unit (one common and one per lane) and two in the register copy (holding and
 shadow registers).
 
 13.2 Scan
@@ -735,7 +734,7 @@ ASAP7 scan flops have only a QN output, so each chain runs from QN to SI and
 the data is inverted at every stage. Test patterns must account for the
 inversion.
 
-.. table:: Scan chains (run place-1)
+.. table:: Scan chains (run place-2)
 
    ========  ==========  ===============================
    Chain     Clock       Flops
@@ -773,7 +772,7 @@ up to M6. The V6 and V8 via arrays use a wider cut pitch (0.08 um and
 0.114 um) than their defaults, which break the kit's cut-spacing rules.
 
 The macro power is the specification's figure, and the logic power is an
-estimate from the timer's power report on the database of run place-1 at the
+estimate from the timer's power report on the database of run place-2 at the
 typical corner (0.70 V) and 1.0 GHz, with an activity of 0.1 on the inputs
 propagated through the logic and ideal clocks. The clock tree is not built
 yet and is given an allowance.
@@ -785,9 +784,9 @@ yet and is given an allowance.
    ================================  ========  ======================
    20 fakeregfile macros at 1.5 mW   30.0 mW   specification
    2 fakeram7 macros at 1.0 mW       2.0 mW    specification
-   flops, logic and clock gates      50 mW     estimate, run place-1
+   flops, logic and clock gates      55 mW     estimate, run place-2
    clock tree                        5 mW      estimate
-   total                             87 mW     124 mA a rail
+   total                             92 mW     131 mA a rail
    ================================  ========  ======================
 
 The limit is a static drop of 3% of the supply on each rail, 21 mV at 0.70 V.
@@ -796,8 +795,8 @@ vertical straps (M5, M7 and M9 in parallel). With the layer resistances of the
 flow's wire rules these give each rail a sheet resistance of about 2.6 ohm per
 square over the block. The logic current spread over the full height, and the
 macro current drawn within 34 um of the edges, then give a drop of about 18 mV
-at the middle of the block, 2.5% of the supply (estimate). By this estimate
-the grid takes about 2.5 of the 3 points, before via resistance and the
+at the middle of the block, 2.6% of the supply (estimate). By this estimate
+the grid takes about 2.6 of the 3 points, before via resistance and the
 local drop of the followpins. The sign-off figure, taken at the power of the
 simulated workload, replaces the estimate.
 
@@ -811,21 +810,21 @@ kit's typical-only views and are estimates.
 
 .. table:: Clock period budget at 1.000 ns
 
-   ===============================================  ===========
+   ===============================================  ============
    Item                                             Budget
-   ===============================================  ===========
+   ===============================================  ============
    period                                           1,000 ps
    setup uncertainty                                30 ps
-   library setup, SDFHx1                            28 ps
-   clock-to-Q, SDFHx1 (run place-1)                 about 80 ps
+   library setup, SDFHx1                            29 ps
+   clock-to-Q, SDFHx1, mean of run place-2          about 75 ps
    OCV, 5% of clock-to-Q and logic                  about 45 ps
-   logic                                            about 817 ps
+   logic                                            about 821 ps
    SRAM clock-to-output, typical                    218 ps
    SRAM clock-to-output with its 10% derate         240 ps
    logic after an SRAM read                         about 670 ps
    SRAM input setup, typical                        50 ps
-   logic before an SRAM input                       about 795 ps
-   ===============================================  ===========
+   logic before an SRAM input                       about 800 ps
+   ===============================================  ============
 
 Once the clock tree is built, the skew between launch and capture and the
 derate on the clock paths beyond their common point also come out of the logic
@@ -855,18 +854,19 @@ The remaining margins are given below.
    ===================================  ================================  ===================================
    Quantity                             Limit                             Value
    ===================================  ================================  ===================================
-   placed setup WNS at 1.000 ns         -50 ps or better                  -21.3 ps, 3 endpoints below 0
-                                                                          (run place-1)
+   placed setup WNS at 1.000 ns         -50 ps or better                  +99.5 ps, no endpoint below 0
+                                                                          (run place-2)
    latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4)
-   SLVT cells                           25% of standard cells, 15,212     0 (run place-1, repaired at
-                                        of 60,849 in run place-1          1.0416 ns)
-   rev B ECO, changed or added          3% of instances, 1,888 of         recounted on rev A's routed
-   instances                            62,954 in run synth-1             database
-   static IR drop                       3% a rail                         2.5% (estimate, section 14)
+   SLVT cells                           25% of standard cells, 15,681     0 (run place-2, repaired at
+                                        of 62,727 in run place-2          1.0416 ns)
+   rev B ECO, changed or added          3% of instances, 1,947 of         recounted on rev A's routed
+   instances                            64,906 in run place-2             database
+   static IR drop                       3% a rail                         2.6% (estimate, section 14)
    ===================================  ================================  ===================================
 
-In run place-1 the three failing endpoints lie in the tone unit: the product
-stage of the curve builder (-21.3 ps) and the histogram count increment into
-the write data of lane 0's macro (-17.0 ps and -16.5 ps, resting on the
-typical SRAM setup). Hold at the fast corner is -10.0 ps in the same run,
-before the clock tree is built.
+No endpoint of run place-2 fails at 1.000 ns. The worst path runs from the
+input port s_axis_tvalid into the stream register of the front end (+99.5 ps)
+and is timed against the 45% input budget of the port. The worst internal
+paths lie in the tone unit, from the stream register of the curve builder into
+its clip stage (+120.6 ps and more). Hold at the fast corner is -20.3 ps in the
+same run, before the clock tree is built.
