@@ -263,9 +263,16 @@ def case_midframe(rng):
         (Settings(0, 64, 16, 1, epsilon=0x002000, gain=0x30, limit=0x0C0, plateau=0), visible_scene),
         (Settings(1, 64, 16, 2, epsilon=0x080000, gain=0x08, limit=0x300, plateau=12), thermal_scene),
         (Settings(0, 64, 16, 2, epsilon=0x300000, gain=0x1C, limit=0x020, plateau=24), visible_scene),
-        (Settings(1, 64, 16, 1, epsilon=0x000400, gain=0x40, limit=0x7FF, plateau=0), thermal_scene),
+        (Settings(1, 64, 16, 1, epsilon=0x000400, gain=0x40, limit=0x015, plateau=0), thermal_scene),
     ]
     return [scene_frame(settings, scene, rng) for settings, scene in plan]
+
+
+def case_large(rng):
+    return [
+        scene_frame(Settings(0, 256, 128, 2), visible_scene, rng),
+        scene_frame(Settings(0, 64, 16, 1), visible_scene, rng),
+    ]
 
 
 def case_reset(rng):
@@ -292,6 +299,8 @@ CASES = [
      "alternating streams with new settings every frame"),
     ("reset",    108, case_reset,
      "first frame of each stream with reset settings"),
+    ("large",    109, case_large,
+     "a frame of 65,536 pixels, whose curve build shifts the total"),
 ]
 
 # ==============================================================

@@ -1,0 +1,82 @@
+# TAMWORTH-DDE
+
+TAMWORTH-DDE is the guided-filter detail-enhancement engine of a dual-spectrum
+surveillance camera SoC. It reads strips of 14-bit luma on a 64-bit
+AXI4-Stream, filters them with a self-guided 7x7 guided filter, maps the
+filtered base through a per-frame tone curve, adds back a gained and limited
+detail layer, and writes 12-bit luma on a second 64-bit AXI4-Stream, two
+pixels a cycle. The visible and thermal streams share the engine, each with
+its own settings and curve, programmed over APB4. The block is one flat ASAP7
+hardened block, `tamworth_dde`, of about 65,000 cells and 22 kit SRAMs.
+
+![Placed layout of run place-2](runs/place-2.png)
+
+The design is **not signed off**. The RTL, its reference model and bench are
+complete, and the design is placed on its floorplan. The clock tree, routing,
+GDS and the whole sign-off run have not been done yet.
+
+## Targets and results
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Throughput | 1,920 Mpixel/s or more at 960 MHz | 1,920.1 Mpixel/s | bench workload, COMMIT |
+| Latency, input row y+6 to output row y | 44 cycles or less, fixed | 42 cycles on every beat (39 at LANES = 4) | bench workload; tests/lanes, COMMIT |
+| RTL timing gate (review finding R9) | placed WNS -50 ps or better at 1.000 ns, SS | +99.5 ps | place-2, fb559e6 |
+| Rev A timing, placed | 0 ps or better at 1.0416 ns, SS | +122.4 ps (estimated wires, ideal clock) | place-2, fb559e6 |
+| Cells | about 50,000 planned, 100,000 at most | 64,906 after synthesis | place-2, fb559e6 |
+| Starting utilization | 52% | 52.1% of a 237.60 x 118.80 um core | place-2, fb559e6 |
+| SLVT share | 25% of cells at most | 0% | place-2, fb559e6 |
+| Rev A sign-off at 960 MHz | SIGNOFF PASS | not run: no routed database yet | -- |
+| Rev B at 1.0 GHz within 3% of instances | SIGNOFF PASS | not started | -- |
+| Static IR drop | 3% per rail | not measured | -- |
+| Hold at FF | 0 ps or better | -20.3 ps before the clock tree | place-2, fb559e6 |
+
+The timing figures at placement rest on estimated wires and an ideal clock,
+and every path into or out of an SRAM rests on the kit's typical-only SRAM
+views with a 10% derate, so they are estimates.
+
+## What is checked
+
+* `signoff run signoff/tamworth_dde.toml --only lock,design,bench,coverage,mutants`:
+  the eleven bench runs pass on the RTL, coverage and mutants pass.
+* `signoff run signoff/tamworth_dde.toml --early` on the globally placed
+  database: constraints, exceptions and taps pass.
+* The project's own checks: the reference model's self-checks and a check
+  that the committed cases are current, a four-state Icarus run from an unknown
+  state (tests/xcheck), the latency and data check at LANES 2 and 4
+  (tests/lanes), and the floorplan and scan target check
+  (scripts/check_targets.tcl).
+
+Not run yet: gate-level simulation, equivalence, timing with extracted
+parasitics and a built clock tree, routing, antennas, power, IR drop, DRC and
+LVS, and the scan shift simulation through every chain. They come with the
+routed database.
+
+## Building
+
+The flow needs the machine's `signoff` command (the sign-off), OpenROAD,
+OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, jq,
+Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: model checks, sign-off function checks, own checks, flow through global placement, early sign-off, target check |
+| `make place place_reports` | synthesis, floorplan, scan, placement and the placement reports in build/tamworth_dde |
+| `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
+
+`build/` may be a link to a folder elsewhere, and every result is rebuilt
+from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| doc/ | specification, interface, integration notes, verification plan, design review |
+| rtl/ | the Verilog of the block, one module per file |
+| sim/ | simulation models of the kit SRAMs, written from their LEF pins |
+| model/ | the bit-exact reference model and the case generator |
+| tb/ | the self-checking top-level testbench |
+| tests/ | generated cases and the project's own checks |
+| flow/ | constraints, Yosys and OpenROAD scripts |
+| signoff/ | the locked limits and the sign-off configuration |
+| runs/ | the run table and the records of the runs that decided something |
