@@ -365,9 +365,10 @@ sees s_axis_tready toggle within a row at LANES = 2, and every beat has the same
 latency however the source paces its beats. The read DMA's rate within a row is
 one beat every two cycles at LANES = 2.
 
-s_axis_tready is 0 while the core is in reset, during the virtual rows, while
-the curve builder runs, while the register copy is taken, and while CTRL.ENABLE
-is 0 between frames. After the curve build the engine keeps s_axis_tready at 0
+s_axis_tready is 0 while the core is in reset, during the virtual rows, from
+a frame's last input beat until its last output beat has left and its curve
+build has finished, while the register copy is taken, and while CTRL.ENABLE is
+0 between frames. After the curve build the engine keeps s_axis_tready at 0
 until s_axis_tvalid is seen, then takes the register copy, then accepts the
 frame's first beat. Settings written before a frame starts therefore apply to
 that frame.

@@ -19,8 +19,8 @@ GDS and the whole sign-off run have not been done yet.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 1,920 Mpixel/s or more at 960 MHz | 1,920.1 Mpixel/s | bench workload, COMMIT |
-| Latency, input row y+6 to output row y | 44 cycles or less, fixed | 42 cycles on every beat (39 at LANES = 4) | bench workload; tests/lanes, COMMIT |
+| Throughput | 1,920 Mpixel/s or more at 960 MHz | 1,920.1 Mpixel/s | bench workload, 1d668d0 |
+| Latency, input row y+6 to output row y | 44 cycles or less, fixed | 42 cycles on every beat (39 at LANES = 4) | bench workload; tests/lanes, 1d668d0 |
 | RTL timing gate (review finding R9) | placed WNS -50 ps or better at 1.000 ns, SS | +99.5 ps | place-2, fb559e6 |
 | Rev A timing, placed | 0 ps or better at 1.0416 ns, SS | +122.4 ps (estimated wires, ideal clock) | place-2, fb559e6 |
 | Cells | about 50,000 planned, 100,000 at most | 64,906 after synthesis | place-2, fb559e6 |
@@ -38,7 +38,9 @@ views with a 10% derate, so they are estimates.
 ## What is checked
 
 * `signoff run signoff/tamworth_dde.toml --only lock,design,bench,coverage,mutants`:
-  the eleven bench runs pass on the RTL, coverage and mutants pass.
+  the eleven bench runs pass on the RTL (0.7 s of simulation together), with
+  99.5% of lines and 98.6% of branches covered and every drawn mutant caught
+  (100% of 30, 100% of 20 in control logic), at commit 1d668d0.
 * `signoff run signoff/tamworth_dde.toml --early` on the globally placed
   database: constraints, exceptions and taps pass.
 * The project's own checks: the reference model's self-checks and a check
@@ -60,7 +62,7 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off function checks, own checks, flow through global placement, early sign-off, target check |
+| `make ci` | the test command: model checks, sign-off function checks, own checks, flow through global placement, early sign-off, target check (about 10 minutes) |
 | `make place place_reports` | synthesis, floorplan, scan, placement and the placement reports in build/tamworth_dde |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
 
