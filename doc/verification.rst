@@ -132,21 +132,21 @@ testbench runs at the rev A period of 1.0416 ns unless ``+period_ns`` is given.
 =============
 
 The scripts below are the project's own checks. Those marked CI run on every
-landing through ``make ci``, after the sign-off command's lock, design and
-bench groups.
+landing through ``make ci``, after the sign-off command's lock, design, bench,
+coverage and mutants groups.
 
 .. table:: Own scripts
 
    ===============================  ========  ====================================================  ===============
    Script                           Run by    Checks                                                Findings
    ===============================  ========  ====================================================  ===============
-   tests/xcheck/run.sh              hand      four-state Icarus run: both resets start unknown,     R6
+   tests/xcheck/run.sh              CI        four-state Icarus run: both resets start unknown,     R6
                                               are held together for their minimum length and
                                               released, and no control output (s_axis_tready,
                                               m_axis_tvalid, tlast, tuser, apb_pready,
                                               apb_pslverr, irq) is unknown in the next 800
                                               core_clk cycles or during one APB read
-   tests/lanes/run.sh               hand      Verilator builds at LANES = 2 and 4 on the workload   R10
+   tests/lanes/run.sh               CI        Verilator builds at LANES = 2 and 4 on the workload   R10
                                               case with a full source and a ready sink: output
                                               beats against the model, L of the lane count on
                                               every beat (virtual-row partners included), input
@@ -168,13 +168,37 @@ bench groups.
                                               on its net, power grid connected
    flow/scripts/report_place.tcl    hand      placed timing at 1,000 ps and 1,041.6 ps, density     R9, R11
    (make place_reports)                       map and coefficient column density, SLVT share
-   model/test_model.py,             hand      section 2                                             --
+   model/test_model.py,             CI        section 2                                             --
    model/gen_cases.py --check
    ===============================  ========  ====================================================  ===============
 
 The findings not named in sections 3 and 4 are covered elsewhere. S2 needs a
 trial ECO on rev A's routed database, which is not built yet. P6 is covered by
 the 10% macro derate in both constraint files.
+
+Each own check was seen to fail once on a bad input, kept outside the
+repository:
+
+.. table:: Bad inputs that each own check rejected
+
+   ===============================  ===========================================================
+   Check                            Bad input and what it reported
+   ===============================  ===========================================================
+   tests/xcheck/run.sh              a copy of the RTL with a reset removed from a control
+                                    register: an unknown control output after reset
+   tests/lanes/run.sh               one digit changed in an expected beat; an expected latency
+                                    of 40; the frame-start bit cleared; Verilator off the PATH;
+                                    a missing case folder
+   scripts/check_targets.tcl        a copy of the placed database with s_axis_tvalid moved to
+                                    the east edge: "s_axis_tvalid is on the east edge"
+   flow/scripts/ci_check.tcl        a port name misspelt in a copy of the constraints; supply
+                                    pins left unconnected; a macro moved outside the core, off
+                                    grid and onto another; shift mode with the ICG test pin
+                                    held at 1
+   model/test_model.py,             a copy of the model with the mirror rule changed to
+   model/gen_cases.py --check       -i - 1 (three tests fail, the case check exits 1); a case
+                                    folder with an edited, a missing and an extra file
+   ===============================  ===========================================================
 
 5 Not yet verified
 ==================
@@ -186,15 +210,10 @@ The following is not verified yet.
   data through every chain, with the QN inversion, at any level.
 * The testbench is run on the RTL only. The sign-off command's runs on the
   synthesized and final netlists have not been made.
-* Coverage and mutants are not enabled. CI runs only the lock, design and bench
-  groups of the sign-off command. Mutants start with the first landing whose
-  testbench passes, and coverage at RTL freeze.
 * At LANES = 4 only the workload case has run, with a full source and a ready
   sink, to check output, latency and rate. No other testbench run, synthesis,
   floorplan or 37-macro memory set has been checked at LANES = 4.
 * The testbench holds scan_en, scan_mode and scan_in at 0, so shift mode and
   the bypass of the reset synchronizers in scan_mode are not simulated.
-* The four-state run, the lane check and the model checks are not part of
-  ``make ci`` and run only by hand.
 * Timing with a built clock tree, port-register skew, extracted parasitics,
   power, IR drop, DRC and LVS wait for the routed database.
