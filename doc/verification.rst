@@ -166,6 +166,12 @@ coverage and mutants groups.
                                               endpoint is unconstrained, macros fixed, inside the
                                               core, on grid, R0 or MY and apart, every supply pin
                                               on its net, power grid connected
+   tests/scan/run.sh                CI        Icarus shift simulation of a netlist with            scan targets
+                                              scan_en and scan_mode at 1: a pseudo-random pattern
+                                              through each of the 16 chains, each chain's delay
+                                              and QN inversion parity against the stitched flop
+                                              count, the stitched flops against the netlist's
+                                              scan flops
    flow/scripts/report_place.tcl    hand      placed timing at 1,000 ps and 1,041.6 ps, density     R9, R11
    (make place_reports)                       map and coefficient column density, SLVT share
    model/test_model.py,             CI        section 2                                             --
@@ -186,6 +192,9 @@ repository:
    ===============================  ===========================================================
    tests/xcheck/run.sh              a copy of the RTL with a reset removed from a control
                                     register: an unknown control output after reset
+   tests/scan/run.sh                a copy of the netlist with one SI moved past a flop of
+                                    chain 3: "expected 582 flops" with 581 measured; the same
+                                    SI left unconnected: no delay repeats scan_in
    tests/lanes/run.sh               one digit changed in an expected beat; an expected latency
                                     of 40; the frame-start bit cleared; Verilator off the PATH;
                                     a missing case folder
@@ -205,9 +214,8 @@ repository:
 
 The following is not verified yet.
 
-* No simulation shifts a pattern through the scan chains. The target check
-  traces each chain's connections in the placed database, but no script shifts
-  data through every chain, with the QN inversion, at any level.
+* The scan shift simulation runs on the globally placed database in CI and
+  has not yet run on the final netlist, which is not built.
 * The testbench is run on the RTL only. The sign-off command's runs on the
   synthesized and final netlists have not been made.
 * At LANES = 4 only the workload case has run, with a full source and a ready
