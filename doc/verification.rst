@@ -166,7 +166,7 @@ coverage and mutants groups.
                                               endpoint is unconstrained, macros fixed, inside the
                                               core, on grid, R0 or MY and apart, every supply pin
                                               on its net, power grid connected
-   tests/scan/run.sh                CI        Icarus shift simulation of a netlist with            scan targets
+   tests/scan/run.sh                CI        Icarus shift simulation of a netlist with              scan targets
                                               scan_en and scan_mode at 1: a pseudo-random pattern
                                               through each of the 16 chains, each chain's delay
                                               and QN inversion parity against the stitched flop
