@@ -46,12 +46,13 @@ views with a 10% derate, so they are estimates.
 * The project's own checks: the reference model's self-checks and a check
   that the committed cases are current, a four-state Icarus run from an unknown
   state (tests/xcheck), the latency and data check at LANES 2 and 4
-  (tests/lanes), and the floorplan and scan target check
-  (scripts/check_targets.tcl).
+  (tests/lanes), a scan shift simulation through all 16 chains of the
+  globally placed netlist (tests/scan), and the floorplan and scan target
+  check (scripts/check_targets.tcl).
 
 Not run yet: gate-level simulation, equivalence, timing with extracted
 parasitics and a built clock tree, routing, antennas, power, IR drop, DRC and
-LVS, and the scan shift simulation through every chain. They come with the
+LVS, and the scan shift simulation on the final netlist. They come with the
 routed database.
 
 ## Building
