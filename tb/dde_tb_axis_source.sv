@@ -22,18 +22,17 @@ module dde_tb_axis_source #(
   logic [66:0] beats [0:DEPTH-1];
   int          tags  [0:DEPTH-1];
 
-  int unsigned write_pointer   = 0;
-  int unsigned read_pointer    = 0;
-  int unsigned flush_request   = 0;
-  int unsigned flush_done      = 0;
-  int unsigned release_count   = 0;
-  int unsigned release_seen    = 0;
-  int unsigned accepted        = 0;
-  int unsigned random_state    = 32'h5A0C_0001;
-  int          mode            = SOURCE_FULL;
-  bit          enabled         = 1'b0;
+  int unsigned write_pointer    = 0;
+  int unsigned read_pointer     = 0;
+  int unsigned flush_request    = 0;
+  int unsigned flush_done       = 0;
+  int unsigned release_count    = 0;
+  int unsigned release_seen     = 0;
+  int unsigned random_state     = 32'h5A0C_0001;
+  int          mode             = SOURCE_FULL;
+  bit          enabled          = 1'b0;
   bit          offer_on_release = 1'b0;
-  logic        valid_register  = 1'b0;
+  logic        valid_register   = 1'b0;
 
   // pacing of the random mode
   int burst_left    = 0;
@@ -100,10 +99,8 @@ module dde_tb_axis_source #(
       valid_register <= 1'b0;
       flush_done     <= flush_request;
     end else begin
-      if (tvalid && tready) begin
+      if (tvalid && tready)
         next_read = read_pointer + 1;
-        accepted  <= accepted + 1;
-      end
       if (tvalid && !tready)
         valid_register <= 1'b1;
       else if (enabled && next_read != write_pointer && pace())

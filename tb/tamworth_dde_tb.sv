@@ -978,7 +978,6 @@ module tamworth_dde_tb;
     send_frame(first);
     for (int frame = first + 1; frame <= last; frame++) begin
       wait_frame_started(frame - 1);
-      u_apb.align();
       program_frame(frame);
       if (acceptance_cycle[frame_end(frame - 1) - 1] >= 0)
         fail($sformatf("settings of frame %0d were written after frame %0d had ended", frame, frame - 1));
@@ -991,10 +990,6 @@ module tamworth_dde_tb;
     u_source.set_mode(source_mode, 32'h1000_0000 + seed * 7919);
     u_sink.set_mode(sink_mode, 32'h2000_0000 + seed * 104729);
   endtask
-
-  // ==============================================================
-  // Tests
-  // ==============================================================
 
   // ==============================================================
   // Shared test steps
@@ -1288,6 +1283,17 @@ module tamworth_dde_tb;
       expect_events(2'b01, 1);
     end
     reg_expect(REG_FRAME_COUNT, frame_total);
+
+    // back to back, so each frame start waits through the virtual rows and
+    // the curve build of a frame of the other stream
+    core_wait(100);
+    pulse_reset(1'b1, 1'b0);
+    wait_core_ready();
+    stream_modes(SOURCE_RANDOM, SINK_MIXED);
+    expect_from(0);
+    run_frames_streaming(0, frame_total - 1);
+    expect_events(2'b01, 1);
+    reg_expect(REG_FRAME_COUNT, 2 * frame_total);
   endtask
 
   // ==============================================================
@@ -1751,13 +1757,23 @@ module tamworth_dde_tb;
   task automatic test_apb_reset();
     logic [31:0] data;
     logic        error;
+    logic [31:0] width;
+    logic [31:0] height;
+    logic [31:0] count;
 
+    // The frame cut by the reset has settings other than the reset values,
+    // so a shadow bank reloaded from the cleared holding register shows.
+    // The thermal bank gets other values too, with the geometry of the
+    // thermal frame that follows the reset.
     load_case("reset");
+    width  = setting(1, 1);
+    height = setting(1, 2);
+    count  = setting(1, 3);
+    load_case("narrow");
     compare_enabled = 1'b1;
     stream_modes(SOURCE_FULL, SINK_READY);
     program_frame(0);
-    program_bank(frame_stream[1], 32'h00_0321, 32'h2C, 32'h040, 32'h7,
-                 setting(1, 1), setting(1, 2), setting(1, 3));
+    program_bank(1, 32'h00_0321, 32'h2C, 32'h040, 32'h7, width, height, count);
     reg_write(REG_IRQ_ENABLE, 32'h3);
     reg_write(REG_CTRL, 32'h1);
     u_source.set_enabled(1'b1);
@@ -1793,6 +1809,8 @@ module tamworth_dde_tb;
     // the copy after the reset gives the reset values, with the geometry
     // programmed again; the reset falls in that copy's handshake, while
     // irq is 1 for the FRAME_DONE still pending
+    load_case("reset");
+    expect_from(1);
     reg_write(REG_IRQ_ENABLE, 32'h1);
     program_geometry(1);
     send_frame(1);
