@@ -161,6 +161,12 @@ side has returned the first, which takes at most 4 pclk cycles.
                  error. irq is 0.
    ============  ============================================================  =======================
 
+Each domain leaves reset two edges of its own clock after its reset port
+rises, when the release has passed the domain's synchronizer. An APB transfer
+whose setup phase falls on either of those two apb_pclk edges still completes
+with PSLVERR = 1 and has no effect, and the first transfer with a setup phase
+on the third edge or later is accepted.
+
 A reset of one domain leaves the other running. After a core reset, the core
 takes a new register copy before its next frame, and accepts and discards
 beats, with STREAM_ERROR, until a beat with TUSER bit 0 starts a frame. After an

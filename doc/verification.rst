@@ -223,5 +223,17 @@ The following is not verified yet.
   floorplan or 37-macro memory set has been checked at LANES = 4.
 * The testbench holds scan_en, scan_mode and scan_in at 0, so shift mode and
   the bypass of the reset synchronizers in scan_mode are not simulated.
+* Other draws of mutants (sign-off's ``--seed`` 2 to 5) leave 1 to 4 of 30
+  and 1 to 4 of 20 survivors. Some need cases that the bench does not have yet:
+  FRAME_COUNT bit 10 and front-end row bits 8 and 11 need more frames and
+  taller strips, a curve-builder bin count of 2^18 or more needs a larger
+  frame, and the thermal 49 EPSILON bit 11 and a bit of the reciprocal
+  multiply need EPSILON values other than round ones. Others change only tag
+  registers that a 40-cycle reset flushes anyway, RAM reads that no output
+  uses, the scan-mode branch of the reset synchronizer, or the copy-request
+  guard, and two in the front end (the COPY state's next-state term and row
+  bit 0 in the idle path) are not explained yet.
+* The curve builder's empty-total branch cannot be reached by a frame, since a
+  frame has at least one pixel and a clipped count is at least 1.
 * Timing with a built clock tree, port-register skew, extracted parasitics,
   power, IR drop, DRC and LVS wait for the routed database.
