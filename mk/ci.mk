@@ -36,11 +36,7 @@ ci-scan:
 	NETLIST_ODB=$(CI_PLACED) bash tests/scan/run.sh
 
 ci-early:
-	@test -f $(CI_PLACED) || { echo "# Chains are stitched at global placement, so CI shifts through them there.
-ci-scan:
-	NETLIST_ODB=$(CI_PLACED) bash tests/scan/run.sh
-
-ci-early: $(CI_PLACED) is missing"; exit 1; }
+	@test -f $(CI_PLACED) || { echo "ci-early: $(CI_PLACED) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED)
 
 check-targets:
