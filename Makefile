@@ -61,16 +61,29 @@ $(STAMPS)/place_global: $(BUILD)/2_floorplan.odb FORCE
 $(STAMPS)/place: $(BUILD)/3_1_place_gp.odb FORCE
 	$(call stamp,$(CORE_PERIOD_PS),$< flow/scripts/place.tcl $(FUNC_SDC) $(LIBRARY))
 
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(CORE_PERIOD_PS),$< flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl $(FUNC_SDC) $(LIBRARY))
+
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(CORE_PERIOD_PS),$< flow/scripts/route.tcl $(FUNC_SDC) $(LIBRARY))
+
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(CORE_PERIOD_PS),$< flow/scripts/final.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(LIBRARY))
+
 # ==============================================================
 # Stages
 # ==============================================================
 
-.PHONY: synth floorplan place_global place place_reports ci-flow clean_flow
+.PHONY: synth floorplan place_global place cts route final all place_reports final_reports ci-flow clean_flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place_global: $(BUILD)/3_1_place_gp.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb final_reports
+all: final
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -91,6 +104,20 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	@mkdir -p $(LOGS)
 	$(TIMED) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log > /dev/null
 
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log > /dev/null
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/5_route.log > /dev/null
+
+# The database, DEF, netlist, SDC, parasitics and GDS of the routed block
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log > /dev/null
+	test -s $(BUILD)/6_final.gds
+
 # ==============================================================
 # Reports
 # ==============================================================
@@ -103,6 +130,28 @@ place_reports: $(PLACE_REPORTS) $(REPORTS)/place.png
 $(REPORTS)/place_timing_%.txt: $(BUILD)/3_place.odb flow/scripts/report_place.tcl $(FUNC_SDC)
 	CORE_PERIOD_PS=$(subst p,.,$*) $(OPENROAD) flow/scripts/report_place.tcl 2>&1 \
 	    | tee $(LOGS)/report_place_$*.log > /dev/null
+
+# Extracted timing of each mode at both corners, clock figures of each
+# mode and corner, and the routed layout picture
+FINAL_REPORTS  := $(REPORTS)/final_timing_func.txt $(REPORTS)/final_timing_shift.txt \
+                  $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/clock_$(mode)_$(corner).txt)) \
+                  $(REPORTS)/final.png
+
+final_reports: $(FINAL_REPORTS)
+
+$(REPORTS)/final_timing_%.txt: $(BUILD)/6_final.odb flow/scripts/report_final.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	TIMING_MODE=$* $(OPENROAD) flow/scripts/report_final.tcl 2>&1 | tee $(LOGS)/report_final_$*.log > /dev/null
+	test -s $@
+
+$(REPORTS)/clock_%.txt: $(BUILD)/6_final.odb scripts/clock_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	    CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_REPORT=$@ \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_$*.log | grep -E "^(FAIL|clock report)"
+
+$(REPORTS)/final.png: $(BUILD)/6_final.odb flow/scripts/final_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/final_image.tcl \
+	    > $(LOGS)/final_image.log 2>&1
+	test -s $@
 
 $(REPORTS)/place.png: $(BUILD)/3_place.odb flow/scripts/place_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/place_image.tcl \
@@ -122,4 +171,4 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 	    | tee $(LOGS)/ci_check_shift.log | grep -E "^(FAIL|ci flow check)"
 
 clean_flow:
-	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/synth $(BUILD)/liberty
+	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/synth $(BUILD)/liberty

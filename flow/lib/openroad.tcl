@@ -224,3 +224,35 @@ proc read_unit_columns {} {
     }
     return [$property getValue]
 }
+
+# ==============================================================
+# Stage reports
+# ==============================================================
+
+# Slack at both corners and the cell count, one line each, for the
+# stage logs and the run table
+proc timing_summary {file label} {
+    set cells 0
+    set slvt  0
+    set area  0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts $file "$label"
+    puts $file [format "  %-26s %10.1f ps" "setup WNS, slow corner" [sta::worst_slack -max -corner slow]]
+    puts $file [format "  %-26s %10.1f ps" "setup TNS, slow corner" [sta::total_negative_slack -max -corner slow]]
+    puts $file [format "  %-26s %10.1f ps" "hold WNS, fast corner"  [sta::worst_slack -min -corner fast]]
+    puts $file [format "  %-26s %10.1f ps" "hold TNS, fast corner"  [sta::total_negative_slack -min -corner fast]]
+    puts $file [format "  %-26s %10d"      "standard cells"         $cells]
+    puts $file [format "  %-26s %10.1f um2" "cell area"             $area]
+    puts $file [format "  %-26s %10d (%.2f %%)" "SLVT cells" $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+    flush $file
+}

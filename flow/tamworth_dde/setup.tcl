@@ -69,3 +69,51 @@ set scan_enable_port   scan_en
 
 set place_density      0.62
 set slvt_limit         0.25
+
+# ==============================================================
+# Clock tree
+# ==============================================================
+
+# LVT buffers only, with the wire RC of the layers that carry the tree
+set tree_root_buffer   BUFx12_ASAP7_75t_L
+set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_wire_layers   {M5 M6 M7}
+set cluster_size       24
+set cluster_diameter   40
+set macro_clock_pins   {rclk wclk clk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set spine_buffer       BUFx12_ASAP7_75t_L
+
+# A tree may trail the mean of all registers by half a delay buffer
+# (ps, slow corner)
+set delay_buffer_half  12
+
+# ==============================================================
+# Repair after the tree
+# ==============================================================
+
+set setup_margin       20
+set hold_margin        15
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ==============================================================
+# Routing
+# ==============================================================
+
+set layer_adjustment   0.25
+set route_iterations   64
+
+# Fill goes in after detailed routing, so only the fillers without M1
+# shapes are used; the decap cells carry M1 obstructions. Rows next to
+# SLVT cells need SLVT fillers.
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ==============================================================
+# Final views
+# ==============================================================
+
+set rcx_rules          $platform_dir/rcx_patterns.rules
+set klayout_tech       $platform_dir/KLayout/asap7.lyt
+set gds_files          [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+                             $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty    {fakeregfile_.*|fakeram7_.*}

@@ -1,0 +1,281 @@
+# ==============================================================
+# clock.tcl : tamworth_dde clock trees for both clocks
+# ==============================================================
+
+# ==============================================================
+# SRAM clock pins off the tree
+# ==============================================================
+
+# The tree builder puts macro clock pins on a macro tree of their own,
+# clocked apart from the registers. The SRAM clock pins are taken off
+# their net here and hung on the register tree once it is built.
+set macro_sinks {}
+foreach inst [macro_instances] {
+    foreach pin_name $macro_clock_pins {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/$pin_name has no clock net"
+        }
+        lappend macro_sinks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+if {[llength $macro_sinks] != 42} {
+    error "expected 42 SRAM clock pins, found [llength $macro_sinks]"
+}
+
+# ==============================================================
+# Tree
+# ==============================================================
+
+# The builder starts at the sinks' centre, which lies in the central
+# band of the coefficient column, and its first level runs east and
+# west along the band. Registers are clustered at most 24 to a leaf
+# within 40 um, so each macro channel gets leaves of its own. The clock
+# gates get a tree of their own, and the free registers a second one
+# behind delay buffers.
+set_wire_rc -clock -layers $tree_wire_layers
+clock_tree_synthesis \
+    -root_buf                     $tree_root_buffer \
+    -buf_list                     $tree_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_diameter \
+    -repair_clock_nets
+
+estimate_parasitics -placement
+
+# ==============================================================
+# Tree queries
+# ==============================================================
+
+# Nets of the tree below a root net, through buffers and, with gates
+# set, through the clock gates too
+proc tree_nets {root_name {gates 0}} {
+    set found {}
+    set queue [list [[block] findNet $root_name]]
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match BUF* $master]} {
+                set output [$inst findITerm Y]
+            } elseif {$gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Register clock pins on the given nets, as timer pins
+proc register_pins {nets} {
+    set pins {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *DF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins "[$inst getName]/CLK"]
+            }
+        }
+    }
+    return $pins
+}
+
+# Mean latest rising arrival, which is the slow corner's
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# ==============================================================
+# Trees against the mean
+# ==============================================================
+
+# The builder delays each tree by delay buffers to match the slowest,
+# and overshoots on some trees by a buffer or two. A delay buffer is
+# bypassed while every tree below it, gated or free, is later than the
+# mean of all registers by more than half a buffer, the one with the
+# fewest registers below it first.
+proc bypass {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {$iterm ne [$buffer findITerm Y]} {
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# Register pins below a net, one list for the registers reached
+# through buffers alone and one for each clock gate reached
+proc trees_below {net_name} {
+    set nets  [tree_nets $net_name]
+    set trees [list [register_pins $nets]]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend trees [register_pins [tree_nets [[[$inst findITerm GCLK] getNet] getName]]]
+            }
+        }
+    }
+    return $trees
+}
+
+set all_pins  [register_pins [tree_nets $core_clock 1]]
+set free_root ${core_clock}_regs
+
+set tree_report [open $build_dir/reports/cts_balance.txt w]
+puts $tree_report [format "%-28s %8s %8s %8s" step registers earliest all]
+puts $tree_report [format "%-28s %8d %8s %8.1f" built [llength $all_pins] "" [mean_arrival $all_pins]]
+while 1 {
+    set all_mean [mean_arrival $all_pins]
+    set choice   ""
+    foreach inst [[block] getInsts] {
+        if {![string match delaybuf* [$inst getName]]} {
+            continue
+        }
+        set count 0
+        set least ""
+        foreach pins [trees_below [[[$inst findITerm Y] getNet] getName]] {
+            if {[llength $pins] == 0} {
+                continue
+            }
+            incr count [llength $pins]
+            set late [expr {[mean_arrival $pins] - $all_mean}]
+            if {$least eq "" || $late < $least} {
+                set least $late
+            }
+        }
+        if {$least ne "" && $least > $delay_buffer_half && ($choice eq "" || $count < [lindex $choice 1])} {
+            set choice [list $inst $count [expr {$all_mean + $least}]]
+        }
+    }
+    if {$choice eq ""} {
+        break
+    }
+    lassign $choice inst count below
+    set name [$inst getName]
+    bypass $inst
+    estimate_parasitics -placement
+    puts $tree_report [format "%-28s %8d %8.1f %8.1f" "bypass $name" $count $below [mean_arrival $all_pins]]
+}
+set free_pins [register_pins [tree_nets $free_root]]
+
+# ==============================================================
+# SRAM clock pins on the register tree
+# ==============================================================
+
+# Every macro gets a buffer of its own in front of its clock pins, and
+# the macro buffers of each half of the core hang on a spine buffer
+# that stands beside the root buffer of the free register tree and is
+# fed from its net. The SRAM pins then sit two buffers below that root,
+# as the free registers do, and add only two short loads to the tree.
+# Hanging the pins on the nearest leaf nets instead put up to six of
+# them on one leaf, up to 87 um away, and clocked them 110 ps after
+# the registers.
+proc add_buffer {master name x y input} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create [block] [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return $net
+}
+
+set core [[block] getCoreArea]
+set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set free_net  [[block] findNet $free_root]
+lassign [[driver_of $free_net] getLocation] root_x root_y
+set spines [dict create]
+foreach half {west east} {
+    dict set spines $half [add_buffer $spine_buffer clkbuf_sram_$half $root_x $root_y $free_net]
+}
+
+set pins_of [dict create]
+foreach sink $macro_sinks {
+    lassign $sink iterm root_name
+    if {$root_name ne $core_clock} {
+        error "[[$iterm getInst] getName] is clocked from $root_name, not $core_clock"
+    }
+    dict lappend pins_of [[$iterm getInst] getName] $iterm
+}
+
+set index 0
+dict for {macro_name iterms} $pins_of {
+    set macro [[block] findInst $macro_name]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # The buffer stands in the channel, clear of the halo, on the side
+    # that the pins face
+    set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+    set x    [expr {$pin_x + $side * [dbu [expr {$macro_halo + 1.0}]]}]
+    set half [expr {$x < $core_middle_x ? "west" : "east"}]
+    set leaf [add_buffer $macro_clock_buffer clkbuf_sram_$index $x $pin_y [dict get $spines $half]]
+    foreach iterm $iterms {
+        $iterm connect $leaf
+    }
+    incr index
+}
+estimate_parasitics -placement
+
+# ==============================================================
+# Balance report
+# ==============================================================
+
+set sram_pins {}
+foreach sink $macro_sinks {
+    set iterm [lindex $sink 0]
+    lappend sram_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+puts $tree_report ""
+puts $tree_report [format "%-40s %8.1f" "SRAM clock pins, mean" [mean_arrival $sram_pins]]
+puts $tree_report [format "%-40s %8.1f" "free registers, mean"  [mean_arrival $free_pins]]
+puts $tree_report [format "%-40s %8.1f" "all registers, mean"   [mean_arrival $all_pins]]
+puts $tree_report ""
+puts $tree_report [format "%-52s %-6s %-16s %8s" macro pin net arrival]
+foreach sink $macro_sinks pin $sram_pins {
+    set iterm [lindex $sink 0]
+    puts $tree_report [format "%-52s %-6s %-16s %8.1f" [plain_name [[$iterm getInst] getName]] \
+        [[$iterm getMTerm] getName] [[$iterm getNet] getName] [get_property $pin arrival_max_rise]]
+}
+close $tree_report
