@@ -9,7 +9,8 @@ TAMWORTH-DDE Run Table
 Each run is named by its stage and number. Timing figures are setup WNS and
 TNS at the slow corner and hold WNS at the fast corner, in ps, against the
 period given. Area is standard-cell area in um2 without macros. A dash marks a
-figure that the stage does not give. Records of the runs that decided
+figure that the stage does not give, and in the commit column a trial whose
+scripts were changed again before they were committed. Records of the runs that decided
 something follow the table, one file each.
 
 .. table:: Runs
@@ -20,6 +21,15 @@ something follow the table, one file each.
    synth-1     synthesis   --      --        --        --        --        --    8279.6    33ea983
    place-1     placement   1000    -21.3     -54.8     -10.0     0         --    8279.6    33ea983
    place-2     placement   1000    +99.5     0         -20.3     --        --    8704.5    fb559e6
+   cts-1       clock tree  1041.6  -107.8    --        -353.1    --        --    9340.1    --
+   cts-2       clock tree  1041.6  +36.9     --        -114.5    --        --    --        --
+   cts-3       clock tree  1041.6  +5.7      0         +12.9     --        --    --        --
+   cts-4       clock tree  1041.6  +21.0     0         +12.9     --        --    9720.3    --
+   route-1     global rte  1041.6  +26.9     0         +10.7     0         --    9761.9    --
+   cts-5       clock tree  1041.6  +42.6     0         +12.9     --        --    9688.4    --
+   cts-6       clock tree  1041.6  +21.0     0         +12.9     --        --    9719.3    cd192ac
+   route-3     detail rte  1041.6  +26.5     0         +12.4     0         0     9763.2    cd192ac
+   final-1     final       1041.6  +53.6     0         +1.3      0         0     9763.2    cd192ac
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -27,3 +37,5 @@ Records:
 * synth-1: first full synthesis and the lane count (synth-1.rst)
 * place-1: first placement and the rev B timing gate (place-1.rst)
 * place-2: delay-optimal technology mapping (place-2.rst)
+* cts-1 to cts-6: SRAM clock pins on the register tree (cts.rst)
+* route-1, route-3 and final-1: routing to GDS (route-1.rst)
