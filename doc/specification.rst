@@ -791,15 +791,15 @@ yet and is given an allowance.
    ================================  ========  ======================
 
 The limit is a static drop of 3% of the supply on each rail, 21 mV at 0.70 V.
-All current enters at the north and south edges, so it flows through the
-vertical straps (M5, M7 and M9 in parallel). With the layer resistances of the
-flow's wire rules these give each rail a sheet resistance of about 2.6 ohm per
-square over the block. The logic current spread over the full height, and the
-macro current drawn within 34 um of the edges, then give a drop of about 18 mV
-at the middle of the block, 2.6% of the supply (estimate). By this estimate
-the grid takes about 2.6 of the 3 points, before via resistance and the
-local drop of the followpins. The sign-off figure, taken at the power of the
-simulated workload, replaces the estimate.
+The sign-off run full-1, on the routed database of run final-1 at the power of
+the simulated workload, reads a drop of 6.07% on VDD and 6.42% on VSS, both at
+macros of the first box sum. Its power is 177 mW, of which 143 mW are the 22
+macros: the sign-off command adds the specification's 1.5 mW or 1.0 mW a
+macro to the 5.2 mW of internal power that each register file's Liberty view
+gives at this activity. The logic, clock tree and leakage take 34 mW, well
+under the estimate above. The drop that the grid gives at the specification's
+macro power is not measured yet, so the share of the 3% that the grid takes
+is open.
 
 15 Main sizes and margins
 =========================
@@ -862,7 +862,9 @@ The remaining margins are given below.
                                         of 62,727 in run place-2          1.0416 ns)
    rev B ECO, changed or added          3% of instances, 1,947 of         recounted on rev A's routed
    instances                            64,906 in run place-2             database
-   static IR drop                       3% a rail                         2.6% (estimate, section 14)
+   routed setup and hold at 1.0416 ns   0 ps or better                    +53.6 ps and +5.9 ps (run full-1)
+   static IR drop                       3% a rail                         6.07% VDD, 6.42% VSS (run full-1,
+                                                                          section 14)
    ===================================  ================================  ===================================
 
 No endpoint of run place-2 fails at 1.000 ns. The worst path runs from the
