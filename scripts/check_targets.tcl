@@ -93,6 +93,8 @@ proc read_settings {path} {
             $reader eval [list set ::env($name) ""]
         }
     }
+    # The settings name kit files relative to the platform folder
+    $reader eval [list source [file join [file dirname [file dirname $path]] lib platform.tcl]]
     $reader eval [list source $path]
     set values [dict create]
     foreach name [$reader eval {info globals}] {
