@@ -50,6 +50,11 @@ Failed:
   ``port_buffers: 77 ports meet logic with no buffer or pad between``.
 * record: runs/signoff.csv did not exist yet.
 
-The two real misses stand in signoff/pending with these figures. The fixes,
+The two real misses stand in signoff/pending with these figures. Run full-2
+repeated the whole run on the same database with ``--record``, wrote the main
+figures to runs/signoff.csv, and with the pending rows in place ended::
+
+   SIGNOFF OPEN tamworth_dde (not signed off): 26 passed; open: ir, electrical
+ The fixes,
 buffering scan_en and the ports and settling the grid's share of the drop,
 need a new placement and route.

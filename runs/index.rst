@@ -31,6 +31,7 @@ something follow the table, one file each.
    route-3     detail rte  1041.6  +26.5     0         +12.4     0         0     9763.2    cd192ac
    final-1     final       1041.6  +53.6     0         +1.3      0         0     9763.2    cd192ac
    full-1      sign-off    1041.6  +53.6     0         +5.9      0         0     9763.2    cd192ac
+   full-2      sign-off    1041.6  +53.6     0         +5.9      0         0     9763.2    b3945b5
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -40,4 +41,4 @@ Records:
 * place-2: delay-optimal technology mapping (place-2.rst)
 * cts-1 to cts-6: SRAM clock pins on the register tree (cts.rst)
 * route-1, route-3 and final-1: routing to GDS (route-1.rst)
-* full-1: first whole sign-off run (full-1.rst)
+* full-1 and full-2: first whole sign-off runs (full-1.rst)

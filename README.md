@@ -15,7 +15,8 @@ The design is **not signed off**. The RTL, its reference model and bench are
 complete, and rev A is routed to GDS at 960 MHz. The first whole sign-off run
 (run full-1) passed 26 checks and failed on the static IR drop, the slew of
 the unbuffered scan enable net and unbuffered ports; those misses stand in
-signoff/pending. The RTL is not frozen yet, and rev B has not started.
+signoff/pending, and the run with them (run full-2) ends SIGNOFF OPEN. The RTL
+is not frozen yet, and rev B has not started.
 
 ## Targets and results
 
