@@ -55,6 +55,6 @@ repeated the whole run on the same database with ``--record``, wrote the main
 figures to runs/signoff.csv, and with the pending rows in place ended::
 
    SIGNOFF OPEN tamworth_dde (not signed off): 26 passed; open: ir, electrical
- The fixes,
-buffering scan_en and the ports and settling the grid's share of the drop,
-need a new placement and route.
+
+The fixes, buffering scan_en and the ports and settling the grid's share of
+the drop, need a new placement and route.
