@@ -172,3 +172,19 @@ ci-flow: $(BUILD)/3_1_place_gp.odb
 
 clean_flow:
 	rm -rf $(BUILD)/1_* $(BUILD)/2_* $(BUILD)/3_* $(BUILD)/4_* $(BUILD)/5_* $(BUILD)/6_* $(STAMPS) $(LOGS) $(REPORTS) $(BUILD)/synth $(BUILD)/liberty
+
+# ==============================================================
+# Sign-off
+# ==============================================================
+
+# The whole sign-off run on the final database, then the project's own
+# checks that the command does not make. signoff run exits 0 on an open
+# verdict whose misses are all listed in signoff/pending.
+.PHONY: signoff
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	bash tests/xcheck/run.sh
+	bash tests/lanes/run.sh
+	bash tests/scan/run.sh
+	$(MAKE) --no-print-directory check-targets

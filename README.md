@@ -73,6 +73,7 @@ Python 3 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: model checks, sign-off function checks, own checks, flow through global placement, early sign-off, target check (about 10 minutes) |
 | `make place place_reports` | synthesis, floorplan, scan, placement and the placement reports in build/tamworth_dde |
 | `make final` | the clock tree, routing and the final database, netlist, SDC and GDS |
+| `make signoff` | `make final`, the whole sign-off run and the project's own checks (hours); not yet run end to end from a clean checkout, since run final-1 was made stage by stage |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt
