@@ -151,49 +151,179 @@ workload = "test=workload"
 sources.VDD = [
     ["M9", 8.760, 122.320],
     ["M9", 8.760, 0.800],
+    ["M9", 14.160, 122.320],
+    ["M9", 14.160, 0.800],
+    ["M9", 19.560, 122.320],
+    ["M9", 19.560, 0.800],
+    ["M9", 24.960, 122.320],
+    ["M9", 24.960, 0.800],
     ["M9", 30.360, 122.320],
     ["M9", 30.360, 0.800],
+    ["M9", 35.760, 122.320],
+    ["M9", 35.760, 0.800],
+    ["M9", 41.160, 122.320],
+    ["M9", 41.160, 0.800],
+    ["M9", 46.560, 122.320],
+    ["M9", 46.560, 0.800],
     ["M9", 51.960, 122.320],
     ["M9", 51.960, 0.800],
+    ["M9", 57.360, 122.320],
+    ["M9", 57.360, 0.800],
+    ["M9", 62.760, 122.320],
+    ["M9", 62.760, 0.800],
+    ["M9", 68.160, 122.320],
+    ["M9", 68.160, 0.800],
     ["M9", 73.560, 122.320],
     ["M9", 73.560, 0.800],
+    ["M9", 78.960, 122.320],
+    ["M9", 78.960, 0.800],
+    ["M9", 84.360, 122.320],
+    ["M9", 84.360, 0.800],
+    ["M9", 89.760, 122.320],
+    ["M9", 89.760, 0.800],
     ["M9", 95.160, 122.320],
     ["M9", 95.160, 0.800],
+    ["M9", 100.560, 122.320],
+    ["M9", 100.560, 0.800],
+    ["M9", 105.960, 122.320],
+    ["M9", 105.960, 0.800],
+    ["M9", 111.360, 122.320],
+    ["M9", 111.360, 0.800],
     ["M9", 116.760, 122.320],
     ["M9", 116.760, 0.800],
+    ["M9", 122.160, 122.320],
+    ["M9", 122.160, 0.800],
+    ["M9", 127.560, 122.320],
+    ["M9", 127.560, 0.800],
+    ["M9", 132.960, 122.320],
+    ["M9", 132.960, 0.800],
     ["M9", 138.360, 122.320],
     ["M9", 138.360, 0.800],
+    ["M9", 143.760, 122.320],
+    ["M9", 143.760, 0.800],
+    ["M9", 149.160, 122.320],
+    ["M9", 149.160, 0.800],
+    ["M9", 154.560, 122.320],
+    ["M9", 154.560, 0.800],
     ["M9", 159.960, 122.320],
     ["M9", 159.960, 0.800],
+    ["M9", 165.360, 122.320],
+    ["M9", 165.360, 0.800],
+    ["M9", 170.760, 122.320],
+    ["M9", 170.760, 0.800],
+    ["M9", 176.160, 122.320],
+    ["M9", 176.160, 0.800],
     ["M9", 181.560, 122.320],
     ["M9", 181.560, 0.800],
+    ["M9", 186.960, 122.320],
+    ["M9", 186.960, 0.800],
+    ["M9", 192.360, 122.320],
+    ["M9", 192.360, 0.800],
+    ["M9", 197.760, 122.320],
+    ["M9", 197.760, 0.800],
     ["M9", 203.160, 122.320],
     ["M9", 203.160, 0.800],
+    ["M9", 208.560, 122.320],
+    ["M9", 208.560, 0.800],
+    ["M9", 213.960, 122.320],
+    ["M9", 213.960, 0.800],
+    ["M9", 219.360, 122.320],
+    ["M9", 219.360, 0.800],
     ["M9", 224.760, 122.320],
     ["M9", 224.760, 0.800],
+    ["M9", 230.160, 122.320],
+    ["M9", 230.160, 0.800],
+    ["M9", 235.560, 122.320],
+    ["M9", 235.560, 0.800],
 ]
 
 sources.VSS = [
     ["M9", 6.160, 122.320],
     ["M9", 6.160, 0.800],
+    ["M9", 11.560, 122.320],
+    ["M9", 11.560, 0.800],
+    ["M9", 16.960, 122.320],
+    ["M9", 16.960, 0.800],
+    ["M9", 22.360, 122.320],
+    ["M9", 22.360, 0.800],
     ["M9", 27.760, 122.320],
     ["M9", 27.760, 0.800],
+    ["M9", 33.160, 122.320],
+    ["M9", 33.160, 0.800],
+    ["M9", 38.560, 122.320],
+    ["M9", 38.560, 0.800],
+    ["M9", 43.960, 122.320],
+    ["M9", 43.960, 0.800],
     ["M9", 49.360, 122.320],
     ["M9", 49.360, 0.800],
+    ["M9", 54.760, 122.320],
+    ["M9", 54.760, 0.800],
+    ["M9", 60.160, 122.320],
+    ["M9", 60.160, 0.800],
+    ["M9", 65.560, 122.320],
+    ["M9", 65.560, 0.800],
     ["M9", 70.960, 122.320],
     ["M9", 70.960, 0.800],
+    ["M9", 76.360, 122.320],
+    ["M9", 76.360, 0.800],
+    ["M9", 81.760, 122.320],
+    ["M9", 81.760, 0.800],
+    ["M9", 87.160, 122.320],
+    ["M9", 87.160, 0.800],
     ["M9", 92.560, 122.320],
     ["M9", 92.560, 0.800],
+    ["M9", 97.960, 122.320],
+    ["M9", 97.960, 0.800],
+    ["M9", 103.360, 122.320],
+    ["M9", 103.360, 0.800],
+    ["M9", 108.760, 122.320],
+    ["M9", 108.760, 0.800],
     ["M9", 114.160, 122.320],
     ["M9", 114.160, 0.800],
+    ["M9", 119.560, 122.320],
+    ["M9", 119.560, 0.800],
+    ["M9", 124.960, 122.320],
+    ["M9", 124.960, 0.800],
+    ["M9", 130.360, 122.320],
+    ["M9", 130.360, 0.800],
     ["M9", 135.760, 122.320],
     ["M9", 135.760, 0.800],
+    ["M9", 141.160, 122.320],
+    ["M9", 141.160, 0.800],
+    ["M9", 146.560, 122.320],
+    ["M9", 146.560, 0.800],
+    ["M9", 151.960, 122.320],
+    ["M9", 151.960, 0.800],
     ["M9", 157.360, 122.320],
     ["M9", 157.360, 0.800],
+    ["M9", 162.760, 122.320],
+    ["M9", 162.760, 0.800],
+    ["M9", 168.160, 122.320],
+    ["M9", 168.160, 0.800],
+    ["M9", 173.560, 122.320],
+    ["M9", 173.560, 0.800],
     ["M9", 178.960, 122.320],
     ["M9", 178.960, 0.800],
+    ["M9", 184.360, 122.320],
+    ["M9", 184.360, 0.800],
+    ["M9", 189.760, 122.320],
+    ["M9", 189.760, 0.800],
+    ["M9", 195.160, 122.320],
+    ["M9", 195.160, 0.800],
     ["M9", 200.560, 122.320],
     ["M9", 200.560, 0.800],
+    ["M9", 205.960, 122.320],
+    ["M9", 205.960, 0.800],
+    ["M9", 211.360, 122.320],
+    ["M9", 211.360, 0.800],
+    ["M9", 216.760, 122.320],
+    ["M9", 216.760, 0.800],
     ["M9", 222.160, 122.320],
     ["M9", 222.160, 0.800],
+    ["M9", 227.560, 122.320],
+    ["M9", 227.560, 0.800],
+    ["M9", 232.960, 122.320],
+    ["M9", 232.960, 0.800],
+    ["M9", 238.360, 122.320],
+    ["M9", 238.360, 0.800],
 ]

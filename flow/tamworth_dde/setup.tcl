@@ -50,8 +50,8 @@ set pin_layer_ver      M5
 set supply_net         VDD
 set ground_net         VSS
 set m7_pitch           10.8
-set m8_pitch           21.6
-set m9_pitch           21.6
+set m8_pitch           10.8
+set m9_pitch           5.4
 set strap_width_m7     0.544
 set strap_width_top    1.6
 
@@ -69,6 +69,7 @@ set scan_enable_port   scan_en
 
 set place_density      0.62
 set slvt_limit         0.25
+set port_buffer        BUFx4_ASAP7_75t_L
 
 # ==============================================================
 # Clock tree
