@@ -74,7 +74,7 @@ $(STAMPS)/final: $(BUILD)/5_route.odb FORCE
 # Stages
 # ==============================================================
 
-.PHONY: synth floorplan place_global place cts route final all place_reports final_reports ci-flow clean_flow
+.PHONY: synth floorplan place_global place cts route final all place_reports final_reports rev_b_reports ci-flow clean_flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -139,6 +139,16 @@ FINAL_REPORTS  := $(REPORTS)/final_timing_func.txt $(REPORTS)/final_timing_shift
 
 final_reports: $(FINAL_REPORTS)
 
+# Rev B's period on rev A's routed database, for the trial before freeze
+REV_B_REPORTS  := $(REPORTS)/final_timing_func_1000.txt
+
+rev_b_reports: $(REV_B_REPORTS)
+
+$(REPORTS)/final_timing_func_1000.txt: $(BUILD)/6_final.odb flow/scripts/report_final.tcl $(FUNC_SDC)
+	CORE_PERIOD_PS=1000 TIMING_MODE=func $(OPENROAD) flow/scripts/report_final.tcl 2>&1 \
+	    | tee $(LOGS)/report_final_func_1000.log > /dev/null
+	test -s $@
+
 $(REPORTS)/final_timing_%.txt: $(BUILD)/6_final.odb flow/scripts/report_final.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	TIMING_MODE=$* $(OPENROAD) flow/scripts/report_final.tcl 2>&1 | tee $(LOGS)/report_final_$*.log > /dev/null
 	test -s $@
@@ -180,11 +190,16 @@ clean_flow:
 # The whole sign-off run on the final database, then the project's own
 # checks that the command does not make. signoff run exits 0 on an open
 # verdict whose misses are all listed in signoff/pending.
-.PHONY: signoff
+.PHONY: signoff check-final
 
-signoff: final
+signoff: final rev_b_reports
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 	bash tests/xcheck/run.sh
 	bash tests/lanes/run.sh
 	bash tests/scan/run.sh
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-final
+
+# Threshold voltage share and utilization of the routed block
+check-final: $(BUILD)/6_final.odb
+	FINAL_ODB=$< $(OPENROAD) scripts/check_final.tcl

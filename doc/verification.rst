@@ -172,6 +172,17 @@ coverage and mutants groups.
                                               and QN inversion parity against the stitched flop
                                               count, the stitched flops against the netlist's
                                               scan flops
+   scripts/clock_report.tcl         signoff   on the routed database in each mode at the slow and   clock
+   (make final_reports)                       fast corners: the arrival at every register and SRAM  targets
+                                              clock pin, port registers within 30 ps of their
+                                              clock's mean arrival, SRAM clock pins within 50 ps,
+                                              no sink on a clock port's own net
+   scripts/check_final.tcl          signoff   on the routed database: SLVT cells at most 25% of     Vt target
+   (make check-final)                         the standard cells; utilization of cells and macros
+                                              over the core, reported
+   flow/scripts/report_final.tcl    signoff   extracted setup and hold at both corners in each      R9, S2
+   (make final_reports,                       mode, the number of endpoints under 41.6 ps of setup
+   rev_b_reports)                             slack, and the same database timed at 1,000 ps
    flow/scripts/report_place.tcl    hand      placed timing at 1,000 ps and 1,041.6 ps, density     R9, R11
    (make place_reports)                       map and coefficient column density, SLVT share
    model/test_model.py,             CI        section 2                                             --
@@ -204,6 +215,13 @@ repository:
                                     pins left unconnected; a macro moved outside the core, off
                                     grid and onto another; shift mode with the ICG test pin
                                     held at 1
+   scripts/clock_report.tcl         a copy of the routed database with four BUFx2 cells ahead of
+                                    the clock pin of the output valid register: "core_clk port
+                                    registers 305.5 to 426.7 ps, 94.6 ps from the mean (limit 30)"
+   scripts/check_final.tcl          a copy of the routed database with every third LVT cell
+                                    swapped to its SLVT twin: "22500 of 67447 standard cells,
+                                    33.36% (at most 25%)"; a missing database: an error and exit
+                                    status 1
    model/test_model.py,             a copy of the model with the mirror rule changed to
    model/gen_cases.py --check       -i - 1 (three tests fail, the case check exits 1); a case
                                     folder with an edited, a missing and an extra file
