@@ -192,13 +192,23 @@ clean_flow:
 # verdict whose misses are all listed in signoff/pending.
 .PHONY: signoff check-final
 
-signoff: final rev_b_reports
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
-	bash tests/xcheck/run.sh
-	bash tests/lanes/run.sh
-	bash tests/scan/run.sh
-	$(MAKE) --no-print-directory check-targets
-	$(MAKE) --no-print-directory check-final
+# Every step runs even when an earlier one fails, and the target fails
+# at the end if any did. SIGNOFF_ARGS=--record writes the run's figures
+# to runs/signoff.csv.
+SIGNOFF_ARGS   ?=
+
+signoff: $(BUILD)/6_final.odb
+	@failed=""; \
+	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	run signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS); \
+	run $(MAKE) --no-print-directory final_reports rev_b_reports; \
+	run bash tests/xcheck/run.sh; \
+	run bash tests/lanes/run.sh; \
+	run bash tests/scan/run.sh; \
+	run $(MAKE) --no-print-directory check-targets; \
+	run $(MAKE) --no-print-directory check-final; \
+	if [ -n "$$failed" ]; then echo -e "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # Threshold voltage share and utilization of the routed block
 check-final: $(BUILD)/6_final.odb

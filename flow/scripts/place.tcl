@@ -12,6 +12,19 @@ apply_wire_rules
 read_constraints $func_sdc
 
 # ==============================================================
+# Tie cells
+# ==============================================================
+
+# Synthesis leaves one tie cell of each kind in a module, and the repair
+# leaves constant nets alone, so each load gets a tie cell of its own.
+# One TIELO drove 102 pins across the first box sum at 3.8 ns of slew.
+foreach tie [list $tie_low $tie_high] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation $tie_separation $library/$cell/$port
+}
+
+# ==============================================================
 # Port buffers
 # ==============================================================
 
@@ -47,7 +60,7 @@ estimate_parasitics -placement
 # Buffers and resized drivers stay LVT; SLVT is kept for setup repair.
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 global_connect
 detailed_placement

@@ -33,7 +33,7 @@ timing_summary $report "Global route"
 # ==============================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -70,6 +70,11 @@ set scan_enable_port   scan_en
 set place_density      0.62
 set slvt_limit         0.25
 set port_buffer        BUFx4_ASAP7_75t_L
+set tie_separation     1.0
+
+# Electrical repair aims 15% inside the slew and load limits, since a
+# net repaired to 320 ps at global route read 340 ps once extracted
+set repair_margin      15
 
 # ==============================================================
 # Clock tree
@@ -88,6 +93,11 @@ set spine_buffer       BUFx12_ASAP7_75t_L
 # A tree may trail the mean of all registers by half a delay buffer
 # (ps, slow corner)
 set delay_buffer_half  12
+
+# Port registers within 20 ps of the mean of all registers, at placement
+# estimates; inputs that reach no port register are left out
+set port_clock_offset  20
+set non_data_inputs    {core_clk apb_pclk core_rst_n apb_presetn scan_en scan_mode}
 
 # ==============================================================
 # Repair after the tree
