@@ -264,10 +264,11 @@ estimate_parasitics -placement
 
 # Port budgets count from the mean arrival of all registers. A leaf that
 # clocks port registers late is fed from one level further up the tree,
-# as often as it stays late, and one that clocks them early gets one
-# buffer ahead of it.
-# Without this the output registers at the east edge came 54 ps late,
-# and a chain's last flop on a clock gate's tree 31 ps early.
+# as often as it stays late. Once none is late, a leaf that clocks them
+# early by more than the early limit gets one tree buffer ahead of it,
+# which adds about 45 ps. Without this the output registers at the east
+# edge came 54 ps late, and a scan chain's last flop on a clock gate's
+# tree 31 ps early.
 set data_inputs {}
 foreach port [all_inputs] {
     if {[get_name $port] ni $non_data_inputs} {
@@ -281,53 +282,47 @@ foreach cell [concat \
     dict set port_cells [get_full_name $cell] 1
 }
 
-puts $tree_report ""
-set balanced [dict create]
-set added    0
-while 1 {
-    set all_mean [mean_arrival $all_pins]
-    set changed  0
-    foreach net [tree_nets $core_clock 1] {
+# Leaves of the core clock that clock port registers, each with the
+# earliest and latest of them against the mean
+proc port_leaves {} {
+    set all_mean [mean_arrival $::all_pins]
+    set leaves {}
+    foreach net [tree_nets $::core_clock 1] {
         set leaf [driver_of $net]
         if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
             continue
         }
-        set done ""
-        if {[dict exists $balanced [$leaf getName]]} {
-            set done [dict get $balanced [$leaf getName]]
-        }
         set times {}
         foreach iterm [$net getITerms] {
             set name [plain_name [[$iterm getInst] getName]]
-            if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $port_cells $name]} {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $::port_cells $name]} {
                 lappend times [get_property [get_pins "$name/CLK"] arrival_max_rise]
             }
         }
-        if {[llength $times] == 0} {
+        if {[llength $times] > 0} {
+            lappend leaves [list $leaf \
+                [expr {$all_mean - [tcl::mathfunc::min {*}$times]}] \
+                [expr {[tcl::mathfunc::max {*}$times] - $all_mean}]]
+        }
+    }
+    return $leaves
+}
+
+puts $tree_report ""
+while 1 {
+    set changed 0
+    foreach entry [port_leaves] {
+        lassign $entry leaf early late
+        if {$late <= $port_clock_offset || $early >= $port_clock_offset} {
             continue
         }
-        set late  [expr {[tcl::mathfunc::max {*}$times] - $all_mean}]
-        set early [expr {$all_mean - [tcl::mathfunc::min {*}$times]}]
-        set input [[$leaf findITerm A] getNet]
-        if {$late > $port_clock_offset && $early < $port_clock_offset && $done ne "delayed"} {
-            set parent [driver_of $input]
-            if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-                continue
-            }
-            [$leaf findITerm A] connect [[$parent findITerm A] getNet]
-            puts $tree_report [format "%-44s %6.1f late, fed ahead of %s" \
-                "port leaf [$leaf getName]" $late [$parent getName]]
-            dict set balanced [$leaf getName] raised
-        } elseif {$early > $port_clock_offset && $late < $port_clock_offset && $done eq ""} {
-            lassign [$leaf getLocation] x y
-            set name clkbuf_port_[incr added]
-            [$leaf findITerm A] connect [add_buffer [lindex $tree_buffers 0] $name $x $y $input]
-            puts $tree_report [format "%-44s %6.1f early, behind %s" \
-                "port leaf [$leaf getName]" $early $name]
-            dict set balanced [$leaf getName] delayed
-        } else {
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
             continue
         }
+        [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+        puts $tree_report [format "%-44s %6.1f late, fed ahead of %s" \
+            "port leaf [$leaf getName]" $late [$parent getName]]
         incr changed
     }
     if {$changed == 0} {
@@ -335,6 +330,19 @@ while 1 {
     }
     estimate_parasitics -placement
 }
+
+set added 0
+foreach entry [port_leaves] {
+    lassign $entry leaf early late
+    if {$early <= $port_clock_early || $late >= 0} {
+        continue
+    }
+    lassign [$leaf getLocation] x y
+    set name clkbuf_port_[incr added]
+    [$leaf findITerm A] connect [add_buffer [lindex $tree_buffers 0] $name $x $y [[$leaf findITerm A] getNet]]
+    puts $tree_report [format "%-44s %6.1f early, behind %s" "port leaf [$leaf getName]" $early $name]
+}
+estimate_parasitics -placement
 
 # ==============================================================
 # Balance report

@@ -94,9 +94,11 @@ set spine_buffer       BUFx12_ASAP7_75t_L
 # (ps, slow corner)
 set delay_buffer_half  12
 
-# Port registers within 20 ps of the mean of all registers, at placement
-# estimates; inputs that reach no port register are left out
+# Port registers within 20 ps after and 25 ps before the mean of all
+# registers, at placement estimates; inputs that reach no port register
+# are left out
 set port_clock_offset  20
+set port_clock_early   25
 set non_data_inputs    {core_clk apb_pclk core_rst_n apb_presetn scan_en scan_mode}
 
 # ==============================================================
