@@ -56,8 +56,9 @@ The first review found these faults.
    R8    medium    PLATEAU 0 clips every bin to 0, the normalizing   PLATEAU 0 means no clipping, an empty total   run histogram (PLATEAU 0 and
                    divide divides by 0 and the next frame is black.  gives the identity curve.                     1)
    R9    high      A placed worst path of 1.094 ns passes a 5% gate  RTL gate at WNS -50 ps or better against      runs place-1 (-21.3 ps) and
-                   on 1.0416 ns, leaving rev B 94 ps to recover by   1.000 ns at SS with scan, gates, OCV and      place-2 (+99.5 ps)
-                   sizing within 3% of instances.                    uncertainty.
+                   on 1.0416 ns, leaving rev B 94 ps to recover by   1.000 ns at SS with scan, gates, OCV and      place-2 (+99.5 ps); 0
+                   sizing within 3% of instances.                    uncertainty.                                  endpoints under 41.6 ps at
+                                                                                                                   freeze (run final-4)
    R10   medium    LANES = 1 by cell count gives a latency of 46     LANES is 2 or 4.                              run workload; tests/lanes
                    cycles.                                                                                         (42 and 39 cycles)
    R11   medium    The coefficient column between 11 macros a row    The unit spreads along the central band; its  floorplan area report and
@@ -79,9 +80,9 @@ The second reading found these cases, each of which held for the plan.
                    input skid and enter the gearbox two cycles       after which the beat enters the gearbox, so   (source holding tvalid,
                    apart, so beat 0 has L = 42 and beat 2 L = 44,    every beat has the same latency               latency on every beat)
                    and the write DMA's delay line mislabels beats.   (Specification, section 7).
-   S2    high      Rev A frozen at 1.0416 ns with hundreds of paths  Before rev A's netlist is frozen, a trial     trial ECO before freeze (not
-                   between 0 and 41.6 ps of slack, more than 3% of   ECO on its routed database must close 1.000   built yet)
-                   instances can repair at 1.000 ns.                 ns within 3% of instances and the SLVT cap
+   S2    high      Rev A frozen at 1.0416 ns with hundreds of paths  Before rev A's netlist is frozen, a trial     run trial-4: rev A's routed
+                   between 0 and 41.6 ps of slack, more than 3% of   ECO on its routed database must close 1.000   database meets 1.000 ns with
+                   instances can repair at 1.000 ns.                 ns within 3% of instances and the SLVT cap    no change (+4.5 ps, +6.1 ps)
                                                                      (Specification, section 11).
    S3    medium    Settings written after frame N's interrupt,       After the curve build s_axis_tready stays 0   run midframe (writes between
                    before the DMAs start, miss frame N+1 because     until s_axis_tvalid is seen, and the copy is  frames)

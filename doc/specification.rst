@@ -667,7 +667,9 @@ The stream pins enter the central band on M4, 1 um clear of the macro rows.
 Every other pin stands on the north edge on M5, above the coefficient column,
 where no macro stands. Both data buses are placed as groups. The pin placer
 keeps two tracks (0.096 um) between pins, so the length that an edge's pins
-need is its pin count times 0.096 um.
+need is its pin count times 0.096 um. Every port except the two clocks meets
+a BUFx4 port buffer just inside the core, and every tie load a tie cell of
+its own, both inserted at placement.
 
 .. table:: Pins by edge (run place-2)
 
@@ -705,8 +707,26 @@ every fakeram7) are sinks of the same tree as the registers and are balanced
 with them, so there is no separate macro tree and no latency offset. Tree
 buffers are LVT cells, and the tree is built with the wire RC of M5 and above.
 apb_pclk drives only the register file and the APB-domain flops below the
-north pins. The tree is not built yet, and run place-2 is timed with ideal
-clocks.
+north pins.
+
+Port budgets count from the mean clock arrival of all registers, so the
+registers on port paths must stay close to it. After the tree is built, a
+leaf that clocks port registers more than 20 ps after the mean, at placement
+estimates, is fed from one level further up the tree until none is late, and
+then a leaf that clocks them more than 25 ps before the mean gets one tree
+buffer ahead of it. The routed tree of run final-4 reaches its sinks as given
+below. 
+
+.. table:: Clock arrivals of run final-4, mode func
+
+   ==========  ======  ==============  ==================  ==================
+   Clock       Corner  Mean insertion  Port registers      SRAM clock pins
+   ==========  ======  ==============  ==================  ==================
+   core_clk    slow    313.5 ps        290.2 to 337.1 ps   310.2 to 335.7 ps
+   core_clk    fast    179.1 ps        162.2 to 206.2 ps   179.6 to 203.2 ps
+   apb_pclk    slow    193.9 ps        183.5 to 194.4 ps   --
+   apb_pclk    fast    108.6 ps        102.5 to 110.5 ps   --
+   ==========  ======  ==============  ==================  ==================
 
 Every clock gate is an ICGx1 cell behind ``dde_clock_gate``, with its test
 enable on scan_en, so every gate is open during scan shift. The netlist of
@@ -735,6 +755,13 @@ ASAP7 scan flops have only a QN output, so each chain runs from QN to SI and
 the data is inverted at every stage. Test patterns must account for the
 inversion.
 
+scan_en reaches about 9,200 loads (every SE pin and the test enables of the
+clock gates). Both modes hold it constant, so its delay is timed in neither,
+and the tester changes it only between shift and capture at 100 MHz. The
+functional constraints hold it at 0 and the repair leaves constant nets
+alone, so placement frees it for the electrical repair alone, which buffers
+it like any other net.
+
 .. table:: Scan chains (run place-2)
 
    ========  ==========  ===============================
@@ -750,8 +777,8 @@ inversion.
 
 Signals use M1 to M7, and M8 and M9 carry only power. Power enters from the
 chip grid at the ends of the M9 straps on the north and south edges, and the
-sign-off configuration names exactly these 44 points (11 straps of each supply,
-fed at both ends) as the supply sources. The grid is built from the following
+sign-off configuration names exactly these 174 points (43 straps of VDD and 44
+of VSS, fed at both ends) as the supply sources. The grid is built from the following
 straps, each pitch being that of one supply net.
 
 .. table:: Grid straps
@@ -763,12 +790,12 @@ straps, each pitch being that of one supply net.
    M5      vertical    0.12 um    5.4 um     mesh, tied to M2 by stacked vias
    M6      horizontal  0.288 um   5.4 um     mesh
    M7      vertical    0.544 um   10.8 um    sparse straps
-   M8      horizontal  1.6 um     21.6 um    wide straps
-   M9      vertical    1.6 um     21.6 um    wide straps, extended to the die edge
+   M8      horizontal  1.6 um     10.8 um    wide straps
+   M9      vertical    1.6 um     5.4 um     wide straps, extended to the die edge
    ======  ==========  =========  =========  ==========================================
 
 M3 and M4 carry no straps. Each macro is reached by M5 straps 0.12 um wide at
-a pitch of 2.16 um laid over it and connected down to its M4 supply pins and
+a pitch of 1.08 um laid over it and connected down to its M4 supply pins and
 up to M6. The V6 and V8 via arrays use a wider cut pitch (0.08 um and
 0.114 um) than their defaults, which break the kit's cut-spacing rules.
 
@@ -791,15 +818,20 @@ yet and is given an allowance.
    ================================  ========  ======================
 
 The limit is a static drop of 3% of the supply on each rail, 21 mV at 0.70 V.
-The sign-off run full-1, on the routed database of run final-1 at the power of
-the simulated workload, reads a drop of 6.07% on VDD and 6.42% on VSS, both at
-macros of the first box sum. Its power is 177 mW, of which 143 mW are the 22
-macros: the sign-off command adds the specification's 1.5 mW or 1.0 mW a
-macro to the 5.2 mW of internal power that each register file's Liberty view
-gives at this activity. The logic, clock tree and leakage take 34 mW, well
-under the estimate above. The drop that the grid gives at the specification's
-macro power is not measured yet, so the share of the 3% that the grid takes
-is open.
+M9 has 0.4 ohm a square in the sign-off's resistances, so the first grid,
+with M8 and M9 straps at 21.6 um, dropped 6.4%, a third of it already in the
+M9 run from each feed point. The present grid has four times the M9 straps,
+twice the M8 straps and twice the M5 straps over the macros (runs final-2 and
+final-3).
+
+The sign-off command judges the drop at the power of the simulated workload.
+Its power is 177.1 mW, of which 143.4 mW are the 22 macros: the command adds the
+locked 1.5 mW or 1.0 mW a macro to the 5.2 mW of internal power that each
+register file's Liberty view gives at this activity, where this
+specification assumes 1.5 mW and 1.0 mW a macro in all. The logic, clock tree
+and leakage take about 34 mW, well under the estimate above. At that power
+run full-5 reads 2.52% VDD, 2.78% VSS. At the specification's macro power the drop can
+only be lower, and it is not measured separately.
 
 15 Main sizes and margins
 =========================
@@ -858,13 +890,15 @@ The remaining margins are given below.
    placed setup WNS at 1.000 ns         -50 ps or better                  +99.5 ps, no endpoint below 0
                                                                           (run place-2)
    latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4)
-   SLVT cells                           25% of standard cells, 15,681     0 (run place-2, repaired at
-                                        of 62,727 in run place-2          1.0416 ns)
-   rev B ECO, changed or added          3% of instances, 1,947 of         recounted on rev A's routed
-   instances                            64,906 in run place-2             database
-   routed setup and hold at 1.0416 ns   0 ps or better                    +53.6 ps and +5.9 ps (run full-1)
-   static IR drop                       3% a rail                         6.07% VDD, 6.42% VSS (run full-1,
-                                                                          section 14)
+   SLVT cells                           25% of standard cells             0.04%, 30 cells (run final-4)
+   rev B ECO, changed or added          3% of instances, 2,058 of         0 in the trial before freeze
+   instances                            68,620 in run final-4             (run trial-4)
+   routed setup and hold at 1.0416 ns   0 ps or better                    +46.1 ps and +6.1 ps (run full-5)
+   endpoints under 41.6 ps of setup     recorded at freeze                0 (run final-4)
+   slack at 1.0416 ns
+   routed setup and hold at 1.000 ns,   0 ps or better                    +4.5 ps and +6.1 ps (run trial-4)
+   rev A's database unchanged
+   static IR drop                       3% a rail                         2.52% VDD, 2.78% VSS (run full-5, section 14)
    ===================================  ================================  ===================================
 
 No endpoint of run place-2 fails at 1.000 ns. The worst path runs from the

@@ -133,7 +133,9 @@ testbench runs at the rev A period of 1.0416 ns unless ``+period_ns`` is given.
 
 The scripts below are the project's own checks. Those marked CI run on every
 landing through ``make ci``, after the sign-off command's lock, design, bench,
-coverage and mutants groups.
+coverage and mutants groups. Those marked signoff run in ``make signoff``,
+after the whole sign-off run on the routed block, which also runs the CI
+scripts again and the scan shift simulation on the final netlist.
 
 .. table:: Own scripts
 
@@ -189,8 +191,9 @@ coverage and mutants groups.
    model/gen_cases.py --check
    ===============================  ========  ====================================================  ===============
 
-The findings not named in sections 3 and 4 are covered elsewhere. S2 needs a
-trial ECO on rev A's routed database, which is not built yet. P6 is covered by
+The findings not named in sections 3 and 4 are covered elsewhere. S2 is
+covered by the trial before freeze, in which the sign-off command timed rev
+A's routed database at 1.000 ns with no change (run trial-4). P6 is covered by
 the 10% macro derate in both constraint files.
 
 Each own check was seen to fail once on a bad input, kept outside the
@@ -232,10 +235,6 @@ repository:
 
 The following is not verified yet.
 
-* The scan shift simulation runs on the globally placed database in CI and
-  has not yet run on the final netlist, which is not built.
-* The testbench is run on the RTL only. The sign-off command's runs on the
-  synthesized and final netlists have not been made.
 * At LANES = 4 only the workload case has run, with a full source and a ready
   sink, to check output, latency and rate. No other testbench run, synthesis,
   floorplan or 37-macro memory set has been checked at LANES = 4.
@@ -253,5 +252,8 @@ The following is not verified yet.
   bit 0 in the idle path) are not explained yet.
 * The curve builder's empty-total branch cannot be reached by a frame, since a
   frame has at least one pixel and a clipped count is at least 1.
-* Timing with a built clock tree, port-register skew, extracted parasitics,
-  power, IR drop, DRC and LVS wait for the routed database.
+* Rev B has not started. Its ECO scripts, their equivalence and their
+  sign-off at 1.000 ns are not built.
+* The power and IR drop rest on the kit's typical-only SRAM views and on the
+  locked macro power added to them, so both are estimates, and the drop at
+  the specification's macro power is not measured separately.

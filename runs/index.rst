@@ -8,7 +8,7 @@ TAMWORTH-DDE Run Table
 
 Each run is named by its stage and number. Timing figures are setup WNS and
 TNS at the slow corner and hold WNS at the fast corner, in ps, against the
-period given. Area is standard-cell area in um2 without macros. A dash marks a
+period given; a sign-off run gives the worst over modes and corners. Area is standard-cell area in um2 without macros. A dash marks a
 figure that the stage does not give, and in the commit column a trial whose
 scripts were changed again before they were committed. Records of the runs that decided
 something follow the table, one file each.
@@ -32,6 +32,16 @@ something follow the table, one file each.
    final-1     final       1041.6  +53.6     0         +1.3      0         0     9763.2    cd192ac
    full-1      sign-off    1041.6  +53.6     0         +5.9      0         0     9763.2    cd192ac
    full-2      sign-off    1041.6  +53.6     0         +5.9      0         0     9763.2    b3945b5
+   place-3     placement   1041.6  -772.5    -67991    --        --        --    --        --
+   final-2     final       1041.6  +43.1     0         +7.2      0         0     9836.3    9578bbc
+   full-3      sign-off    1041.6  +43.1     0         +7.2      0         0     9836.3    9578bbc
+   final-3     final       1041.6  +45.5     0         +1.1      0         0     9874.1    --
+   full-4      sign-off    1041.6  +45.5     0         +1.1      0         0     9874.1    --
+   trial-3     sign-off    1000    +3.9      0         +1.1      0         0     9874.1    --
+   final-4     final       1041.6  +42.2     0         +7.3      0         0     9876.7    ef02005
+   full-5      sign-off    1041.6  +46.1     0         +6.1      0         0     9876.7    ef02005
+   trial-4     sign-off    1000    +4.5      0         +6.1      0         0     9876.7    ef02005
+   final-5     repair      1041.6  --        --        --        --        --    --        --
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -42,3 +52,10 @@ Records:
 * cts-1 to cts-6: SRAM clock pins on the register tree (cts.rst)
 * route-1, route-3 and final-1: routing to GDS (route-1.rst)
 * full-1 and full-2: first whole sign-off runs (full-1.rst)
+* place-3, final-2 and full-3: port buffers, scan enable and grid (final-2.rst)
+* final-3, full-4 and trial-3: ties, macro straps and port-register leaves
+  (final-3.rst)
+* final-4, full-5 and trial-4: ``make signoff`` from a clean checkout
+  (final-4.rst)
+* final-5: repair on extracted parasitics, stopped (final-5.rst)
+* the RTL freeze of rev A (freeze.rst)
