@@ -802,8 +802,8 @@ up to M6. The V6 and V8 via arrays use a wider cut pitch (0.08 um and
 The macro power is the specification's figure, and the logic power is an
 estimate from the timer's power report on the database of run place-2 at the
 typical corner (0.70 V) and 1.0 GHz, with an activity of 0.1 on the inputs
-propagated through the logic and ideal clocks. The clock tree is not built
-yet and is given an allowance.
+propagated through the logic and ideal clocks. The clock tree was not built
+in that run and is given an allowance.
 
 .. table:: Power estimate at 1.0 GHz
 
