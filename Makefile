@@ -14,7 +14,7 @@ LOGS           := $(BUILD)/logs
 REPORTS        := $(BUILD)/reports
 STAMPS         := $(BUILD)/stamps
 
-# Rev A period by default; CORE_PERIOD_PS=1000 gives rev B
+# Rev A period by default; each later revision passes its own
 CORE_PERIOD_PS ?= 1041.6
 
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -32,6 +32,7 @@ LIBRARY        := flow/lib/platform.tcl flow/lib/openroad.tcl flow/$(DESIGN)/set
 
 -include mk/ci.mk
 -include mk/rev_b.mk
+-include mk/rev_c.mk
 -include mk/handoff.mk
 -include sim/kit_cells.mk
 
@@ -202,9 +203,10 @@ clean_flow:
 # ==============================================================
 
 # The whole sign-off run on rev A's final database and the project's own
-# checks that the command does not make, then rev B's rounds, its
-# sign-off run and checks, and the hand-off views of both. signoff run
-# exits 0 on an open verdict whose misses are all in signoff/pending.
+# checks that the command does not make, then the rounds, sign-off run
+# and checks of rev B and of rev C, and the hand-off views of all three.
+# signoff run exits 0 on an open verdict whose misses are all in
+# signoff/pending.
 .PHONY: signoff check-final
 
 # Every step runs even when an earlier one fails, and the target fails
@@ -223,6 +225,7 @@ signoff: $(BUILD)/6_final.odb
 	run $(MAKE) --no-print-directory check-targets; \
 	run $(MAKE) --no-print-directory check-final; \
 	run $(MAKE) --no-print-directory signoff-rev-b; \
+	run $(MAKE) --no-print-directory signoff-rev-c; \
 	run $(MAKE) --no-print-directory handoff; \
 	if [ -n "$$failed" ]; then echo -e "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -1,5 +1,5 @@
 # ==============================================================
-# finish.tcl : rev B final database, views, parasitics and GDS
+# finish.tcl : final database, views, parasitics and GDS of a revision
 # ==============================================================
 
 set flow_dir [file normalize flow]
@@ -7,7 +7,7 @@ source $flow_dir/lib/openroad.tcl
 source $flow_dir/$design/setup.tcl
 
 set last_round     $::env(ECO_LAST_ROUND)
-set CORE_PERIOD_PS 1000
+set CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
 
 read_timing_views {slow fast}
 read_db $build_dir/$last_round.odb

@@ -5,7 +5,7 @@
 REV_A_BUILD    ?= build/$(DESIGN)
 REV_B_BUILD    ?= build/$(DESIGN)_revb
 REV_B_CONFIG   ?= signoff/$(DESIGN)_revb.toml
-ECO_ROUNDS     := round_1
+ECO_ROUNDS     := revb_round_1
 ECO_LAST_ROUND := $(lastword $(ECO_ROUNDS))
 REV_B_LOGS     := $(REV_B_BUILD)/logs
 REV_B_STAMPS   := $(REV_B_BUILD)/stamps
@@ -19,8 +19,8 @@ REV_B_TIMED     = /usr/bin/time -f "%e s, %M kB" -o $(REV_B_LOGS)/$(basename $(@
 
 # A round reruns when rev A's database, its parasitics or the scripts
 # change, or when another rev A build is named
-$(REV_B_STAMPS)/round_1: $(REV_A_BUILD)/6_final.odb FORCE
-	$(call stamp,$(abspath $(REV_A_BUILD)),$< $(REV_A_BUILD)/6_final.spef eco/round_1.tcl $(FUNC_SDC) $(LIBRARY))
+$(REV_B_STAMPS)/revb_round_1: $(REV_A_BUILD)/6_final.odb FORCE
+	$(call stamp,$(abspath $(REV_A_BUILD)),$< $(REV_A_BUILD)/6_final.spef eco/revb_round_1.tcl eco/queries.tcl $(FUNC_SDC) $(LIBRARY))
 
 $(REV_B_STAMPS)/finish: $(REV_B_BUILD)/$(ECO_LAST_ROUND).odb FORCE
 	$(call stamp,$(ECO_ROUNDS),$< eco/finish.tcl flow/scripts/stream_gds.py $(FUNC_SDC) $(LIBRARY))
@@ -34,15 +34,15 @@ REV_B_TIMING   := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_B_B
 
 rev_b: $(REV_B_BUILD)/6_final.odb $(REV_B_TIMING)
 
-$(REV_B_BUILD)/round_1.odb: $(REV_B_STAMPS)/round_1
+$(REV_B_BUILD)/revb_round_1.odb: $(REV_B_STAMPS)/revb_round_1
 	@mkdir -p $(REV_B_LOGS)
-	REV_A_BUILD=$(REV_A_BUILD) BUILD_DIR=$(REV_B_BUILD) \
-	    $(REV_B_TIMED) $(OPENROAD) eco/round_1.tcl 2>&1 | tee $(REV_B_LOGS)/round_1.log > /dev/null
+	REV_A_BUILD=$(REV_A_BUILD) BUILD_DIR=$(REV_B_BUILD) CORE_PERIOD_PS=1000 \
+	    $(REV_B_TIMED) $(OPENROAD) eco/revb_round_1.tcl 2>&1 | tee $(REV_B_LOGS)/revb_round_1.log > /dev/null
 
 # The database, DEF, netlist, SDC, parasitics and GDS of rev B
 $(REV_B_BUILD)/6_final.odb: $(REV_B_STAMPS)/finish
 	@mkdir -p $(REV_B_LOGS)
-	ECO_LAST_ROUND=$(ECO_LAST_ROUND) BUILD_DIR=$(REV_B_BUILD) \
+	ECO_LAST_ROUND=$(ECO_LAST_ROUND) BUILD_DIR=$(REV_B_BUILD) CORE_PERIOD_PS=1000 \
 	    $(REV_B_TIMED) $(OPENROAD) eco/finish.tcl 2>&1 | tee $(REV_B_LOGS)/6_final.log > /dev/null
 	test -s $(REV_B_BUILD)/6_final.gds
 
@@ -59,7 +59,7 @@ $(REV_B_BUILD)/reports/final_timing_%_1000.txt: $(REV_B_BUILD)/6_final.odb flow/
 # Instances changed against the 3% limit, the frozen structures, and
 # the SLVT share of rev B
 check-eco: $(REV_B_BUILD)/6_final.odb
-	REV_A_ODB=$(REV_A_BUILD)/6_final.odb REV_B_BUILD=$(REV_B_BUILD) ECO_ROUNDS="$(ECO_ROUNDS)" \
+	ECO_START_ODB=$(REV_A_BUILD)/6_final.odb ECO_BUILD=$(REV_B_BUILD) ECO_ROUNDS="$(ECO_ROUNDS)" \
 	    $(OPENROAD) scripts/check_eco.tcl
 	FINAL_ODB=$< $(OPENROAD) scripts/check_final.tcl
 

@@ -1,10 +1,12 @@
 # ==============================================================
-# check_eco.tcl : rev B instance count and frozen structures
+# check_eco.tcl : ECO instance counts and frozen structures
 # ==============================================================
 
-# Run from the project root in openroad. REV_A_ODB names rev A's routed
-# database and REV_B_BUILD rev B's folder, which holds each round's
-# database and the final 6_final.odb.
+# Run from the project root in openroad. ECO_START_ODB names the routed
+# database that a revision's rounds start from, ECO_BUILD the
+# revision's folder, which holds each round's database and the final
+# 6_final.odb, and ECO_BUDGET_ODB the database whose instance count sets
+# the total limit (rev A's; the start by default).
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -13,8 +15,9 @@ proc setting {name default} {
     return $default
 }
 
-set rev_a_odb   [setting REV_A_ODB   build/tamworth_dde/6_final.odb]
-set rev_b_build [setting REV_B_BUILD build/tamworth_dde_revb]
+set start_odb   [setting ECO_START_ODB  build/tamworth_dde/6_final.odb]
+set eco_build   [setting ECO_BUILD      build/tamworth_dde_revb]
+set budget_odb  [setting ECO_BUDGET_ODB $start_odb]
 set eco_limit   0.03
 
 set failures 0
@@ -195,31 +198,38 @@ proc change_text {counts} {
 # Rounds and total
 # ==============================================================
 
-set rev_a  [snapshot $rev_a_odb]
-set budget [expr {int(floor($eco_limit * [dict get $rev_a count]))}]
+set start  [snapshot $start_odb]
+set budget [expr {int(floor($eco_limit * [dict get [snapshot $budget_odb] count]))}]
 
-# ECO_ROUNDS names the rounds in order; by default every round_N.odb
+# ECO_ROUNDS names the rounds in order; by default every *round_N.odb.
+# Each round may change or add 3% of the instances it starts from.
 set rounds {}
 foreach round [setting ECO_ROUNDS ""] {
-    lappend rounds $rev_b_build/$round.odb
+    lappend rounds $eco_build/$round.odb
 }
 if {[llength $rounds] == 0} {
-    set rounds [lsort -dictionary [glob -nocomplain $rev_b_build/round_*.odb]]
+    set rounds [lsort -dictionary [glob -nocomplain $eco_build/*round_*.odb]]
 }
-set previous $rev_a
+set previous $start
 foreach round_odb $rounds {
     set current [snapshot $round_odb]
     set counts  [compare_cells $previous $current]
     set round   [file rootname [file tail $round_odb]]
-    pass $round "[dict get $counts changed] instances changed or added: [change_text $counts]"
+    set allowed [expr {int(floor($eco_limit * [dict get $previous count]))}]
+    set message "[dict get $counts changed] of $allowed allowed instances changed or added: [change_text $counts]"
+    if {[dict get $counts changed] <= $allowed} {
+        pass $round $message
+    } else {
+        fail $round $message
+    }
     set previous $current
 }
 
-set rev_b  [snapshot $rev_b_build/6_final.odb]
-set counts [compare_cells $rev_a $rev_b]
+set final  [snapshot $eco_build/6_final.odb]
+set counts [compare_cells $start $final]
 set total  [dict get $counts changed]
 set message [format "%d of %d instances changed or added (%.2f%%, at most %d): %s" \
-    $total [dict get $rev_a count] [expr {100.0 * $total / [dict get $rev_a count]}] $budget [change_text $counts]]
+    $total [dict get $start count] [expr {100.0 * $total / [dict get $start count]}] $budget [change_text $counts]]
 if {$total <= $budget} {
     pass total $message
 } else {
@@ -235,7 +245,7 @@ proc compare_frozen {target label before after} {
     set list_a [dict get $before $target]
     set list_b [dict get $after $target]
     if {$list_a eq $list_b} {
-        pass $target "[llength $list_a] $label as in rev A"
+        pass $target "[llength $list_a] $label as at the start"
         return
     }
     set only_a {}
@@ -250,22 +260,22 @@ proc compare_frozen {target label before after} {
             lappend only_b $entry
         }
     }
-    fail $target "[dict size $only_a] $label of rev A missing or changed, [llength $only_b] new"
+    fail $target "[dict size $only_a] $label of the start missing or changed, [llength $only_b] new"
     foreach entry [lrange [dict keys $only_a] 0 4] {
-        puts "        rev A: $entry"
+        puts "        start: $entry"
     }
     foreach entry [lrange $only_b 0 4] {
-        puts "        rev B: $entry"
+        puts "        final: $entry"
     }
 }
 
-compare_frozen macros "macro places and orientations" $rev_a $rev_b
-compare_frozen pins   "pin shapes"                    $rev_a $rev_b
-compare_frozen clocks "clock connections and drivers" $rev_a $rev_b
-compare_frozen supply "supply wire and via shapes"    $rev_a $rev_b
+compare_frozen macros "macro places and orientations" $start $final
+compare_frozen pins   "pin shapes"                    $start $final
+compare_frozen clocks "clock connections and drivers" $start $final
+compare_frozen supply "supply wire and via shapes"    $start $final
 
 if {$failures == 0} {
-    puts "eco check: PASS, $total of $budget allowed instances changed or added; macros, pins, clock tree and supply wiring as in rev A"
+    puts "eco check: PASS, $total of $budget allowed instances changed or added; macros, pins, clock tree and supply wiring as at the start"
 } else {
     puts "eco check: FAIL, $failures failures"
     exit 1

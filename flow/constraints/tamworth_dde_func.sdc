@@ -8,16 +8,19 @@
 # Clocks
 # ==============================================================
 
-# core_clk runs at 960 MHz for rev A. CORE_PERIOD_PS, as a Tcl or an
-# environment variable, can only tighten it, down to 1000 for rev B.
+# core_clk runs at 960 MHz for rev A. A later revision gives its own
+# period in CORE_PERIOD_PS, as a Tcl or an environment variable: 1000
+# for rev B and 909.1 for rev C. No other value is taken.
 set core_period 1041.6
 if {[info exists ::CORE_PERIOD_PS]} {
     set core_period $::CORE_PERIOD_PS
 } elseif {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
     set core_period $::env(CORE_PERIOD_PS)
 }
-if {![string is double -strict $core_period] || $core_period < 1000.0 || $core_period > 1041.6} {
-    error "CORE_PERIOD_PS must lie between 1000 and 1041.6, not '$core_period'"
+set revision_periods {1041.6 1000 909.1}
+if {![string is double -strict $core_period]
+    || [lsearch -exact -real $revision_periods $core_period] < 0} {
+    error "CORE_PERIOD_PS must be a revision's period ($revision_periods), not '$core_period'"
 }
 set apb_period 10000.0
 

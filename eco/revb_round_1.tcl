@@ -1,5 +1,5 @@
 # ==============================================================
-# round_1.tcl : rev B round 1, setup and electrical repair
+# revb_round_1.tcl : rev B round 1, setup and electrical repair
 # ==============================================================
 
 # Round 1 repairs what fails on rev A's routed database at 1.000 ns:
@@ -13,10 +13,11 @@
 set flow_dir [file normalize flow]
 source $flow_dir/lib/openroad.tcl
 source $flow_dir/$design/setup.tcl
+source [file normalize eco/queries.tcl]
 
 set rev_a_build    $::env(REV_A_BUILD)
-set round          round_1
-set CORE_PERIOD_PS 1000
+set round          revb_round_1
+set CORE_PERIOD_PS $::env(CORE_PERIOD_PS)
 
 read_timing_views {slow fast}
 read_db $rev_a_build/6_final.odb
@@ -36,142 +37,22 @@ puts $report "Rev B $round on $rev_a_build/6_final.odb, core_clk period $CORE_PE
 timing_summary $report "Rev A, extracted"
 
 # ==============================================================
-# Queries
+# Cells of this round
 # ==============================================================
 
-# Setup endpoints with negative slack at either corner, worst first
-proc failing_setup {} {
-    return [sta::find_timing_paths -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+# Rev B's round leaves flops and hold buffers as built
+proc round_changeable {inst} {
+    return [expr {[changeable $inst] && ![[$inst getMaster] isSequential] && ![is_hold_cell $inst]}]
 }
 
-proc failing_hold {} {
-    return [sta::find_timing_paths -path_delay min -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-}
-
-# Pins over a slew or capacitance limit, read from the checker's report
-proc electrical_violators {{net ""}} {
-    set options {-max_slew -max_capacitance -violators}
-    if {$net ne ""} {
-        lappend options -net $net
-    }
-    set check $::build_dir/reports/electrical_check.txt
-    report_check_types {*}$options > $check
-    set file [open $check]
-    set text [read $file]
-    close $file
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit]} {
-            dict set pins $pin $limit
-        }
-    }
-    return $pins
-}
-
-# Cells that a round may change: placed logic off the clock tree, with
-# flops and hold buffers left as built
-proc changeable {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
-        return 0
-    }
-    if {[$master getName] in $::hold_cells} {
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc slvt_twin {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
-        return NULL
-    }
-    return [[ord::get_db] findMaster $twin]
-}
-
-# Logic cells as the SLVT share counts them
-proc slvt_share {} {
-    set cells 0
-    set slvt  0
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER CORE_ANTENNACELL}} {
-            continue
-        }
-        incr cells
-        if {[string match *_ASAP7_75t_SL [$master getName]]} {
-            incr slvt
-        }
-    }
-    return [expr {double($slvt) / max($cells, 1)}]
-}
-
-# Changeable cells of a path, the slowest first
-proc path_cells {path_end} {
-    set pins [[$path_end path] pins]
-    set delays {}
-    for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
-        set output [lindex $pins $index]
-        set input  [lindex $pins [expr {$index + 1}]]
-        set inst   [instance_of $output]
-        if {$inst eq "NULL" || [instance_of $input] ne $inst} {
-            continue
-        }
-        if {![changeable $inst]} {
-            continue
-        }
-        set delay [expr {[pin_arrival $output] - [pin_arrival $input]}]
-        lappend delays [list $inst $delay]
-    }
+proc round_cells {path_end} {
     set cells {}
-    foreach entry [lsort -real -decreasing -index 1 $delays] {
-        lappend cells [lindex $entry 0]
+    foreach inst [path_cells [path_data_pins $path_end]] {
+        if {[round_changeable $inst]} {
+            lappend cells $inst
+        }
     }
     return $cells
-}
-
-# Instance of a path pin, or nothing for a port
-proc instance_of {pin} {
-    lassign [sta::sta_to_db_pin $pin] iterm
-    if {$iterm eq "" || $iterm eq "NULL"} {
-        return NULL
-    }
-    return [$iterm getInst]
-}
-
-# Instance pin of a name as the timing reports print it, where the
-# database escapes the brackets of an instance name
-proc db_iterm {name} {
-    set slash [string last / $name]
-    if {$slash < 0} {
-        return NULL
-    }
-    set inst_name [string map [list {[} {\[} {]} {\]}] [string range $name 0 [expr {$slash - 1}]]]
-    set inst [[block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-}
-
-proc timing_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc pin_arrival {pin} {
-    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
-
-proc endpoint_name {path_end} {
-    return [get_full_name [[$path_end path] pin]]
 }
 
 # ==============================================================
@@ -202,8 +83,9 @@ proc swap_pass {} {
         if {$target eq ""} {
             return
         }
+        set target_name [endpoint_name $target]
         set done 0
-        foreach inst [path_cells $target] {
+        foreach inst [round_cells $target] {
             set twin [slvt_twin $inst]
             if {$twin eq "NULL" || [$inst getName] in $::reverted} {
                 continue
@@ -214,7 +96,7 @@ proc swap_pass {} {
             break
         }
         if {!$done} {
-            lappend ::stuck [endpoint_name $target]
+            lappend ::stuck $target_name
         }
     }
 }
@@ -223,8 +105,12 @@ proc swap_pass {} {
 # that now fails hold at the fast corner go back, and stay LVT in the
 # second pass.
 proc revert_hold_swaps {} {
+    set paths {}
     foreach path_end [failing_hold] {
-        foreach pin [[$path_end path] pins] {
+        lappend paths [[$path_end path] pins]
+    }
+    foreach pins $paths {
+        foreach pin $pins {
             set inst [instance_of $pin]
             if {$inst eq "NULL"} {
                 continue
@@ -251,41 +137,6 @@ puts $report [format "  %-26s %10d" "Vt swaps reverted for hold" [llength [lsort
 # Electrical: Vt swap, then sizing
 # ==============================================================
 
-# Larger cells of the same function and Vt, by the kit's naming
-proc larger_sizes {inst} {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(.*?)x(\d+p?\d*)(f?)_ASAP7_75t_(L|SL)$} $name -> family size flavour vt]} {
-        return {}
-    }
-    set width [[$inst getMaster] getWidth]
-    set sizes {}
-    foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
-        set candidate [get_name $lib_cell]
-        set master [[ord::get_db] findMaster $candidate]
-        if {$master eq "NULL" || [get_property $lib_cell dont_use]
-            || ![regexp "^${family}x\\d+p?\\d*f?_ASAP7_75t_$vt\$" $candidate]} {
-            continue
-        }
-        if {[$master getWidth] > $width} {
-            lappend sizes [list $master [$master getWidth]]
-        }
-    }
-    set masters {}
-    foreach entry [lsort -unique -integer -index 1 $sizes] {
-        lappend masters [lindex $entry 0]
-    }
-    return $masters
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
 set violators [electrical_violators]
 puts $report [format "  %-26s %10d" "slew or load violators" [dict size $violators]]
 
@@ -311,7 +162,7 @@ foreach net_name [dict keys $nets] {
         puts $report "      clock net, left as built"
         continue
     }
-    if {$driver eq "NULL" || ![changeable $driver]} {
+    if {$driver eq "NULL" || ![round_changeable $driver]} {
         lappend to_buffer $net_name
         continue
     }
@@ -422,8 +273,8 @@ if {$placed_edit} {
         set pins [far_loads $net_name]
         incr index
         insert_buffer -buffer_cell $split_buffer -net $net_name -load_pins $pins \
-            -location [centre_of $pins] -buffer_name eco_r1_buffer_$index -net_name eco_r1_net_$index
-        puts $report "      net $net_name: [llength $pins] loads behind eco_r1_buffer_$index"
+            -location [centre_of $pins] -buffer_name eco_revb_r1_buffer_$index -net_name eco_revb_r1_net_$index
+        puts $report "      net $net_name: [llength $pins] loads behind eco_revb_r1_buffer_$index"
     }
     unset_dont_touch [all_registers]
 
