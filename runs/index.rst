@@ -52,6 +52,7 @@ something follow the table, one file each.
    revb-1      sign-off    1000    +5.5      0         +7.6      0         0     9903.5    11fdf93
    release-a   sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    11fdf93
    release-b   sign-off    1000    +5.5      0         +7.6      0         0     9903.5    11fdf93
+   handoff-2   hand-off    1041.6  +47.1     0         +7.6      --        --    9903.5    --
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -75,4 +76,6 @@ Records:
 * revb-0: rev B's round on the database of run final-6, no change (revb-1.rst)
 * final-7, full-7, revb-1, release-a and release-b: ``make signoff`` of both
   revisions from a clean checkout and the release runs (final-7.rst, revb-1.rst)
+* handoff-2: max and min timing models compared with STA on every port, and
+  the IR report from the sign-off result (handoff-2.rst)
 * the RTL freeze of rev A (freeze.rst)

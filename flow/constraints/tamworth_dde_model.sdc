@@ -2,8 +2,8 @@
 # tamworth_dde_model.sdc : mode constraints without port drivers
 # ==============================================================
 
-# Read by the timing-model sessions, with model_mode_sdc naming the
-# mode's own file. write_timing_model puts the clock port's driving
+# Read by the timing-model sessions and by the block side of their
+# comparison, with model_mode_sdc naming the mode's own file. write_timing_model puts the clock port's driving
 # cell into every arc (53 ps of insertion at SS), and neither
 # set_input_transition nor set_drive displaces a driving cell once it
 # is set, so set_driving_cell does nothing while the mode is read.
