@@ -168,8 +168,9 @@ proc path_data_pins {path_end} {
 }
 
 # Cells of a path's data pins with their delay, in path order: {inst
-# delay} pairs, the launching register or macro first. Arrival queries
-# free every path end, so the pins are read out of a path end first.
+# delay} pairs, the launching register or macro first, timed from the
+# rising edge at its clock pin. Arrival queries free every path end, so
+# the pins are read out of a path end first.
 proc path_stages {pins} {
     set stages {}
     for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
@@ -179,7 +180,11 @@ proc path_stages {pins} {
         if {$inst eq "NULL" || [instance_of $input] ne $inst} {
             continue
         }
-        lappend stages [list $inst [expr {[pin_arrival $output] - [pin_arrival $input]}]]
+        set start [pin_arrival $input]
+        if {$index == 0 && [[$inst getMaster] isSequential]} {
+            set start [get_property $input arrival_max_rise]
+        }
+        lappend stages [list $inst [expr {[pin_arrival $output] - $start}]]
     }
     return $stages
 }

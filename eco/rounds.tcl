@@ -129,47 +129,6 @@ proc repair_on_global_routes {setup_margin hold_margin} {
 }
 
 # ==============================================================
-# Vt swaps on extracted parasitics
-# ==============================================================
-
-# A swap keeps the footprint and the wires, so these parasitics stay
-# true and no routing follows. Each failing endpoint has the slowest
-# cells of its path swapped to SLVT until it reaches the setup margin.
-# A swap that takes the hold slack through the cell at the fast corner
-# under the hold margin goes back at once.
-proc swap_on_extracted {setup_margin hold_margin} {
-    lassign [logic_cell_counts] cells slvt
-    set slvt_cap [expr {int($::slvt_limit * $cells)}]
-    set swapped {}
-    set ends {}
-    foreach path_end [failing_setup $setup_margin] {
-        lappend ends [list [endpoint_name $path_end] [path_data_pins $path_end]]
-    }
-    foreach end $ends {
-        lassign $end endpoint pins
-        foreach inst [path_cells $pins] {
-            if {[endpoint_slack $endpoint max slow] >= $setup_margin || $slvt >= $slvt_cap} {
-                break
-            }
-            set twin [slvt_twin $inst]
-            if {$twin eq "NULL"} {
-                continue
-            }
-            set original [$inst getMaster]
-            $inst swapMaster $twin
-            set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-            if {[get_property $output slack_min] < $hold_margin} {
-                $inst swapMaster $original
-                continue
-            }
-            lappend swapped [list [$inst getName] [$original getName] [$twin getName]]
-            incr slvt
-        }
-    }
-    return $swapped
-}
-
-# ==============================================================
 # Legal placement and routing
 # ==============================================================
 

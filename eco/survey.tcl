@@ -56,10 +56,14 @@ foreach end $ends {
     set buffer_count 0
     set swappable    0
     set cells        {}
+    set names        {}
     foreach stage [path_stages $pins] {
         lassign $stage inst delay
         set master [[$inst getMaster] getName]
         lappend cells [format "%s %s %.1f" [$inst getName] $master $delay]
+        if {[changeable $inst]} {
+            lappend names [$inst getName]
+        }
         if {[is_hold_cell $inst]} {
             set hold_delay [expr {$hold_delay + $delay}]
             incr hold_count
@@ -72,7 +76,7 @@ foreach end $ends {
         }
     }
     lappend failing [list $endpoint $slack $start \
-        $hold_count $hold_delay $buffer_count $buffer_delay $swappable $cells]
+        $hold_count $hold_delay $buffer_count $buffer_delay $swappable $cells $names]
 }
 
 set classes {}
@@ -87,9 +91,10 @@ foreach entry $failing {
 # ==============================================================
 
 puts $report "\nClasses of failing setup endpoints, slow corner, with hold at the fast corner\n"
-puts $report [format "%-58s %5s %9s %9s %9s %6s %9s %6s %9s %5s" \
-    Class Ends "Worst" "TNS" "Hold min" "Holds" "Hold ps" "Bufs" "Buf ps" "LVT"]
+puts $report [format "%-58s %5s %9s %9s %9s %6s %9s %6s %9s %5s %6s" \
+    Class Ends "Worst" "TNS" "Hold min" "Holds" "Hold ps" "Bufs" "Buf ps" "LVT" "Cells"]
 set rows {}
+set all_cells {}
 dict for {class entries} $classes {
     set worst 0.0
     set total 0.0
@@ -99,8 +104,13 @@ dict for {class entries} $classes {
     set buffers 0
     set buffer_delay 0.0
     set swappable 0
+    set class_cells {}
     foreach entry $entries {
         lassign $entry endpoint slack hold start hold_count path_hold buffer_count path_buffer path_swappable
+        foreach name [lindex $entry 10] {
+            dict set class_cells $name 1
+            dict set all_cells $name 1
+        }
         set worst [expr {min($worst, $slack)}]
         set total [expr {$total + $slack}]
         set hold_min [expr {min($hold_min, $hold)}]
@@ -110,11 +120,16 @@ dict for {class entries} $classes {
         set buffer_delay [expr {max($buffer_delay, $path_buffer)}]
         set swappable [expr {max($swappable, $path_swappable)}]
     }
-    lappend rows [list $class [llength $entries] $worst $total $hold_min $hold_cells $hold_delay $buffers $buffer_delay $swappable]
+    lappend rows [list $class [llength $entries] $worst $total $hold_min $hold_cells $hold_delay \
+        $buffers $buffer_delay $swappable [dict size $class_cells]]
 }
 foreach row [lsort -real -index 2 $rows] {
-    puts $report [format "%-58s %5d %9.1f %9.1f %9.1f %6d %9.1f %6d %9.1f %5d" {*}$row]
+    puts $report [format "%-58s %5d %9.1f %9.1f %9.1f %6d %9.1f %6d %9.1f %5d %6d" {*}$row]
 }
+puts $report "\nHold min is the worst hold slack of the class's endpoints at the fast corner. Holds, Hold ps,"
+puts $report "Bufs, Buf ps and LVT are the most on one path: hold cells, buffers and cells with an SLVT twin."
+puts $report "Cells counts the distinct cells that a round may change on all of the class's failing paths."
+puts $report [format "Distinct cells on every failing path: %d" [dict size $all_cells]]
 
 puts $report "\nWorst path of each class, cells with their delay at the slow corner\n"
 foreach row [lsort -real -index 2 $rows] {

@@ -5,7 +5,7 @@
 REV_C_BUILD      ?= build/$(DESIGN)_revc
 REV_C_CONFIG     ?= signoff/$(DESIGN)_revc.toml
 REV_C_PERIOD_PS  := 909.1
-REV_C_ROUNDS     := revc_round_1 revc_round_2
+REV_C_ROUNDS     := revc_round_1
 REV_C_LAST_ROUND := $(lastword $(REV_C_ROUNDS))
 REV_C_LOGS       := $(REV_C_BUILD)/logs
 REV_C_STAMPS     := $(REV_C_BUILD)/stamps
@@ -18,32 +18,27 @@ REV_C_RUN         = BUILD_DIR=$(REV_C_BUILD) CORE_PERIOD_PS=$(REV_C_PERIOD_PS) E
 # Rounds
 # ==============================================================
 
-# Each round reads the database and parasitics of the one before it,
-# the first one rev B's final views
+# A round reads the database and parasitics of the one before it, the
+# first one rev B's final views. A later round is added to REV_C_ROUNDS
+# with a stamp and a rule of its own.
 REV_C_ECO_FILES  := eco/rounds.tcl eco/queries.tcl $(FUNC_SDC) $(LIBRARY)
 
 $(REV_C_STAMPS)/revc_round_1: $(REV_B_BUILD)/6_final.odb FORCE
 	$(call stamp,$(REV_C_PERIOD_PS),$< $(REV_B_BUILD)/6_final.spef eco/revc_round_1.tcl $(REV_C_ECO_FILES))
-
-$(REV_C_STAMPS)/revc_round_2: $(REV_C_BUILD)/revc_round_1.odb FORCE
-	$(call stamp,$(REV_C_PERIOD_PS),$< $(REV_C_BUILD)/revc_round_1.spef eco/revc_round_2.tcl $(REV_C_ECO_FILES))
 
 $(REV_C_BUILD)/revc_round_1.odb: $(REV_C_STAMPS)/revc_round_1
 	@mkdir -p $(REV_C_LOGS)
 	$(REV_C_RUN) ECO_START=$(REV_B_BUILD)/6_final \
 	    $(REV_C_TIMED) $(OPENROAD) eco/revc_round_1.tcl 2>&1 | tee $(REV_C_LOGS)/revc_round_1.log > /dev/null
 
-$(REV_C_BUILD)/revc_round_2.odb: $(REV_C_STAMPS)/revc_round_2
-	@mkdir -p $(REV_C_LOGS)
-	$(REV_C_RUN) ECO_START=$(REV_C_BUILD)/revc_round_1 \
-	    $(REV_C_TIMED) $(OPENROAD) eco/revc_round_2.tcl 2>&1 | tee $(REV_C_LOGS)/revc_round_2.log > /dev/null
-
 # Failing endpoints by class on rev B's database, before the rounds
-rev_c_survey: $(REV_B_BUILD)/6_final.odb eco/survey.tcl eco/queries.tcl
+rev_c_survey: $(REV_C_BUILD)/reports/survey.txt
+
+$(REV_C_BUILD)/reports/survey.txt: $(REV_B_BUILD)/6_final.odb eco/survey.tcl eco/queries.tcl $(FUNC_SDC) $(LIBRARY)
 	@mkdir -p $(REV_C_LOGS)
 	$(REV_C_RUN) ECO_START_BUILD=$(REV_B_BUILD) \
 	    $(OPENROAD) eco/survey.tcl 2>&1 | tee $(REV_C_LOGS)/survey.log > /dev/null
-	test -s $(REV_C_BUILD)/reports/survey.txt
+	test -s $@
 
 # ==============================================================
 # Final views and reports
@@ -61,7 +56,7 @@ $(REV_C_BUILD)/6_final.odb: $(REV_C_STAMPS)/finish
 # Extracted timing of each mode and corner with core_clk at 909.1 ps
 REV_C_TIMING     := $(foreach mode,func shift,$(foreach corner,slow fast,$(REV_C_BUILD)/reports/final_timing_$(mode)_$(corner)_909p1.txt))
 
-rev_c: $(REV_C_BUILD)/6_final.odb $(REV_C_TIMING)
+rev_c: $(REV_C_BUILD)/reports/survey.txt $(REV_C_BUILD)/6_final.odb $(REV_C_TIMING)
 
 $(REV_C_BUILD)/reports/final_timing_%_909p1.txt: $(REV_C_BUILD)/6_final.odb flow/scripts/report_final.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(REV_C_RUN) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
