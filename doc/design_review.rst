@@ -12,8 +12,9 @@ TAMWORTH-DDE Design Review
 The block plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan and requirements added the cases S1 to S5, the
-specification work added the cases P1 to P6, and a reading of rev A's first
-clean sign-off runs added the cases C1 to C6. Each row gives the failing case,
+specification work added the cases P1 to P6, a reading of rev A's first
+clean sign-off runs added the cases C1 to C6, and the review of release 1.0
+added the cases H1 to H4. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
 covers it. Test names are the bench runs (``+test=NAME``), the project's own
 scripts and the runs of the run table.
@@ -168,3 +169,44 @@ before the closing run.
                                                                      and a thermal EPSILON of 0x2B; 13 survivors
                                                                      stay listed with their reasons.
    ====  ========  ================================================  ============================================  ============================
+
+6 Release review
+================
+
+A rebuild of release 1.0 from a clean checkout on another machine gave the
+released figures exactly. The review of its hand-off views and ECO scripts found these faults.
+
+.. table:: Release review findings
+
+   ====  ========  ================================================  ============================================  ============================
+   ID    Severity  Failing case                                      Fix                                           Covered by
+   ====  ========  ================================================  ============================================  ============================
+   H1    high      The timing models carry only the latest clock to  Each corner and mode has a max view, the      run handoff-2: every port at
+                   output, so the earliest is up to 83.7 ps later    writer's model, and a min view whose clocked  SS and FF in both modes
+                   than the block's own (m_axis_tvalid at SS: model  and input-to-output tables hold the block's   within 1.2 ps of the block's
+                   486.8 ps, STA 409.8 ps). A chip register fed      earliest arrivals, made in the same           STA; the comparison's test
+                   over a short path passes hold on the model and    one-corner session. Every port is compared    fails on an arc moved 5 ps
+                   fails on the netlist with SPEF.                   with the block's STA on every hand-off, with
+                                                                     a 2 ps bound.
+   H2    medium    The hand-off IR report reads 12.40% and 12.43%    The hand-off IR report is the revision's      run handoff-2: rev A 2.30%
+                   against the 3% limit, at the timer's default      sign-off result, at the workload's power and  and 2.26%, rev B 2.40% and
+                   activity (300.5 mW) and the platform's            the configuration's feed points, and fails    2.36%; the report refused
+                   resistances, while the sign-off reads 2.30% and   when that result is missing or is another     another configuration's,
+                   2.26% at the workload's 145.3 mW.                 configuration's, database's or period's. The  database's and period's
+                                                                     flow's own map leaves the hand-off.           results
+   H3    medium    Rev B's round re-times the whole block for every  The rounds share eco/queries.tcl and          runs revc-0 and revc-1; the
+                   Vt swap and leaves flops and hold cells alone,    eco/rounds.tcl. Setup is repaired by the      ECO check's per-round limit
+                   so it cannot serve the hundred failing endpoints  resizer on global-route estimates (Vt swaps,  seen to fail
+                   at 1.1 GHz, and it has never changed an           sizing of cells and registers, buffer
+                   instance.                                         removal) in 30 s, hold cells are traded on
+                                                                     pin queries, and scripts/check_eco.tcl
+                                                                     counts each round by kind against 3% of its
+                                                                     start.
+   H4    medium    The SRAM clock branch is balanced at SS alone:    Rev C's round gives back the hold cells'      runs revc-0 and revc-1;
+                   at FF the histogram macro's wclk arrives 60.7 ps  delay down to 10 ps of hold slack at FF. A    README and Integration
+                   after its launching register, and hold repair     later rebuild balances the SRAM branch at     Notes, section 7.3
+                   put three HB4xp67 cells (329 ps at SS) into the   both corners; the weakness of rev A's tree
+                   write data, which fails setup by 85.4 ps at       is stated for integration.
+                   909.1 ps.
+   ====  ========  ================================================  ============================================  ============================
+
