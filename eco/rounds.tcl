@@ -133,8 +133,10 @@ proc repair_on_global_routes {setup_margin hold_margin} {
 # ==============================================================
 
 # Only new and resized cells move in the legalization. Every signal
-# wire is then routed again from the new guides, since routing kept
-# wires around a patch stopped on DRT-1231 in rev A's repair stage.
+# wire but the clock tree's is then routed again from the new guides,
+# since routing kept wires around a patch stopped on DRT-1231 in rev A's
+# repair stage. A clock net keeps its wires, because the tree is frozen
+# in an ECO, unless it reaches a cell that was sized and so moves its pin.
 proc route_changes {} {
     set changes [snapshot_changes $::eco_before [instance_snapshot]]
     set moving  {}
@@ -157,13 +159,28 @@ proc route_changes {} {
     global_route -end_incremental -congestion_report_file $::build_dir/reports/${::eco_round}_congestion.rpt
 
     set cleared 0
+    set kept    0
     foreach net [[block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
         }
+        if {[$net getSigType] eq "CLOCK"} {
+            set touched 0
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moving [[$iterm getInst] getName]]} {
+                    set touched 1
+                }
+            }
+            if {!$touched} {
+                incr kept
+                continue
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
     puts $::eco_report [format "  %-26s %10d" "nets routed again" $cleared]
+    puts $::eco_report [format "  %-26s %10d" "clock nets kept" $kept]
 
     set drc_file $::build_dir/reports/${::eco_round}_drc.rpt
     detailed_route -output_drc $drc_file -droute_end_iter $::route_iterations -verbose 1

@@ -143,8 +143,11 @@ foreach row [lsort -real -index 2 $rows] {
     puts $report ""
 }
 
-puts $report "Every failing endpoint\n"
+# The changeable cells of each path follow their endpoint, so that a
+# round's changes can be set against the classes
+puts $report "Every failing endpoint, with the cells of its path that a round may change\n"
 foreach entry $failing {
     puts $report [format "  %-70s %8.1f  from %s" {*}[lrange $entry 0 2]]
+    puts $report "    [join [lindex $entry 9] { }]"
 }
 close $report
