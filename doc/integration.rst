@@ -15,58 +15,61 @@ AXI4-Stream ports and a scan interface of 16 chains. Its ports and registers
 are given in the TAMWORTH-DDE Interface, and its function in the TAMWORTH-DDE
 Specification.
 
-Two revisions are delivered. Rev A runs core_clk at 960 MHz. Rev B is a timing
-ECO on rev A's routed database that runs core_clk at 1.0 GHz, so it keeps the
-outline, the pins, the supply grid, the clock tree and the function of rev A
-(section 9).
+Three revisions are delivered. Rev A runs core_clk at 960 MHz. Rev B is a
+timing ECO on rev A's routed database that runs core_clk at 1.0 GHz, and rev C
+is a timing ECO on rev B's routed database that runs core_clk at 1.1 GHz. Both
+keep the outline, the pins, the supply grid, the clock tree and the function
+of rev A (section 9).
 
 The figures in these notes come from the hand-off views that ``make signoff``
-built in run final-7 (commit 11fdf93), whose rev A and rev B databases are
-signed off (runs full-7 and revb-1), unless another run is named.
+built in run final-8, whose three databases are signed off (runs full-8,
+revb-2 and revc-2), unless another run is named.
 
 2 Views
 =======
 
-``make handoff-rev-a`` and ``make handoff-rev-b`` build the views of one
-revision into the handoff/ folder of its build, and ``make handoff`` builds
-both. Each reads the routed database of its revision as it stands and never
-reruns the flow. A target fails when any view is missing or empty. Each
-revision's build folder and period are set as follows.
+``make handoff-rev-a``, ``make handoff-rev-b`` and ``make handoff-rev-c``
+build the views of one revision into the handoff/ folder of its build, and
+``make handoff`` builds all three. Each reads the routed database of its
+revision and the result of its sign-off run as they stand and never reruns
+the flow. A target fails when any view is missing or empty, and removes any
+other file from the folder. Each revision's settings are given below.
 
 .. table:: Revision settings
 
-   ==================  ================================  ===========================
-   Variable            Rev A                             Rev B
-   ==================  ================================  ===========================
-   HANDOFF_BUILD_A/B   build/tamworth_dde                build/tamworth_dde_revb
-   HANDOFF_PERIOD_A/B  1041.6 ps                         1000 ps
-   ==================  ================================  ===========================
+   =================  ===========================  ================================  ================================
+   Variable           Rev A                        Rev B                             Rev C
+   =================  ===========================  ================================  ================================
+   HANDOFF_BUILD_x    build/tamworth_dde           build/tamworth_dde_revb           build/tamworth_dde_revc
+   HANDOFF_PERIOD_x   1041.6 ps                    1000 ps                           909.1 ps
+   HANDOFF_CONFIG_x   signoff/tamworth_dde.toml    signoff/tamworth_dde_revb.toml    signoff/tamworth_dde_revc.toml
+   HANDOFF_SIGNOFF_x  build/signoff/tamworth_dde   build/signoff/tamworth_dde_revb   build/signoff/tamworth_dde_revc
+   =================  ===========================  ================================  ================================
 
-Both revisions use one rule set, which reads HANDOFF_BUILD and
-HANDOFF_PERIOD_PS. ``make handoff-views HANDOFF_BUILD=DIR HANDOFF_PERIOD_PS=P``
-builds the views of any routed build folder that holds 6_final.odb and
-6_final.gds. The views are listed below.
+The three revisions use one rule set, which reads HANDOFF_BUILD,
+HANDOFF_PERIOD_PS, HANDOFF_CONFIG and HANDOFF_SIGNOFF. The views are listed
+below.
 
 .. table:: Hand-off views
 
-   ==================  ============================  ============================================
-   View                File                          How it is made
-   ==================  ============================  ============================================
-   GDS                 tamworth_dde.gds              copy of the final GDS
-   Database            tamworth_dde.odb              copy of the final OpenROAD database
-   Abstract            tamworth_dde.lef              write_abstract_lef, every layer obstructed
-   Netlist             tamworth_dde.v                write_verilog, without fillers and taps
-   Netlist, supplies   tamworth_dde_pwr.v            write_verilog -include_pwr_gnd, every cell
-   Parasitics          tamworth_dde.spef             extract_parasitics with the kit's rule file
-   Constraints         tamworth_dde_MODE.sdc         write_sdc after the mode's own SDC
-   Timing models       tamworth_dde_MODE_CODE.lib    write_timing_model, one session a corner
-   Timing reports      timing_MODE_CORNER.txt        report_checks on the hand-off SDC and SPEF
-   IR drop             ir.txt, ir_NET.csv            analyze_power_grid at the M9 feed points
-   Model check         compare_ss.txt                SS model against the block's own STA
-   ==================  ============================  ============================================
+   ==================  ==============================  ============================================
+   View                File                            How it is made
+   ==================  ==============================  ============================================
+   GDS                 tamworth_dde.gds                copy of the final GDS
+   Database            tamworth_dde.odb                copy of the final OpenROAD database
+   Abstract            tamworth_dde.lef                write_abstract_lef, every layer obstructed
+   Netlist             tamworth_dde.v                  write_verilog, without fillers and taps
+   Netlist, supplies   tamworth_dde_pwr.v              write_verilog -include_pwr_gnd, every cell
+   Parasitics          tamworth_dde.spef               extract_parasitics with the kit's rule file
+   Constraints         tamworth_dde_MODE.sdc           write_sdc after the mode's own SDC
+   Timing models, max  tamworth_dde_MODE_CODE_max.lib  write_timing_model, one session a corner
+   Timing models, min  tamworth_dde_MODE_CODE_min.lib  earliest arrivals, same session (4.2)
+   Timing reports      timing_MODE_CORNER.txt          report_checks on the hand-off SDC and SPEF
+   IR drop             ir.txt                          the revision's sign-off result (7.2)
+   Model check         compare.txt                     every port of the models against STA (4.2)
+   ==================  ==============================  ============================================
 
-MODE is func or shift, CODE is ss, tt or ff, CORNER is slow or fast, and NET is
-VDD or VSS.
+MODE is func or shift, CODE is ss, tt or ff, and CORNER is slow or fast.
 
 ASAP7 has one set of extraction rules, so one SPEF serves every corner, and
 the timing models and reports read it at SS, TT and FF alike. The SRAMs have a
@@ -83,12 +86,12 @@ synchronized. The periods of each mode are given below.
 
 .. table:: Clock periods
 
-   ==========  ===============  ===============  ==========
-   Clock       func, rev A      func, rev B      shift
-   ==========  ===============  ===============  ==========
-   core_clk    1041.6 ps        1000 ps          10 ns
-   apb_pclk    10 ns            10 ns            10 ns
-   ==========  ===============  ===============  ==========
+   ==========  ===============  ===============  ===============  ==========
+   Clock       func, rev A      func, rev B      func, rev C      shift
+   ==========  ===============  ===============  ===============  ==========
+   core_clk    1041.6 ps        1000 ps          909.1 ps         10 ns
+   apb_pclk    10 ns            10 ns            10 ns            10 ns
+   ==========  ===============  ===============  ===============  ==========
 
 Uncertainty is 30 ps for setup and 8 ps for hold in both modes. In ``func``
 scan_en and scan_mode are held at 0. In ``shift`` scan_mode is held at 1, so
@@ -131,37 +134,46 @@ The budgets are given below.
 
 .. table:: Port budgets outside the block
 
-   ==========================================  ==========  ===========  ===========  ========
-   Ports                                       Clock       func, rev A  func, rev B  shift
-   ==========================================  ==========  ===========  ===========  ========
-   ``s_axis_*`` inputs, s_axis_tready          core_clk    468.7 ps     450.0 ps     4.5 ns
-   ``m_axis_*`` outputs, m_axis_tready         core_clk    416.6 ps     400.0 ps     4.5 ns
-   ``apb_*``, irq                              apb_pclk    4.5 ns       4.5 ns       4.5 ns
-   scan_en, scan_mode, scan_in[0] to [14]      core_clk    468.7 ps     450.0 ps     4.5 ns
-   scan_out[0] to [14]                         core_clk    416.6 ps     400.0 ps     4.5 ns
-   scan_in[15]                                 apb_pclk    4.5 ns       4.5 ns       4.5 ns
-   scan_out[15]                                apb_pclk    4.0 ns       4.0 ns       4.5 ns
-   core_rst_n                                  core_clk    468.7 ps     450.0 ps     4.5 ns
-   apb_presetn                                 apb_pclk    4.5 ns       4.5 ns       4.5 ns
-   ==========================================  ==========  ===========  ===========  ========
+   ==========================================  ==========  ===========  ===========  ===========  ========
+   Ports                                       Clock       func, rev A  func, rev B  func, rev C  shift
+   ==========================================  ==========  ===========  ===========  ===========  ========
+   ``s_axis_*`` inputs, s_axis_tready          core_clk    468.7 ps     450.0 ps     409.1 ps     4.5 ns
+   ``m_axis_*`` outputs, m_axis_tready         core_clk    416.6 ps     400.0 ps     363.6 ps     4.5 ns
+   ``apb_*``, irq                              apb_pclk    4.5 ns       4.5 ns       4.5 ns       4.5 ns
+   scan_en, scan_mode, scan_in[0] to [14]      core_clk    468.7 ps     450.0 ps     409.1 ps     4.5 ns
+   scan_out[0] to [14]                         core_clk    416.6 ps     400.0 ps     363.6 ps     4.5 ns
+   scan_in[15]                                 apb_pclk    4.5 ns       4.5 ns       4.5 ns       4.5 ns
+   scan_out[15]                                apb_pclk    4.0 ns       4.0 ns       4.0 ns       4.5 ns
+   core_rst_n                                  core_clk    468.7 ps     450.0 ps     409.1 ps     4.5 ns
+   apb_presetn                                 apb_pclk    4.5 ns       4.5 ns       4.5 ns       4.5 ns
+   ==========================================  ==========  ===========  ===========  ===========  ========
 
 Each reset port also has a maximum delay to its own reset synchronizer of its
-budget plus one core period, taken as 1041.6 ps in shift for both revisions,
+budget plus one core period, taken as 1041.6 ps in shift for every revision,
 and no hold check there.
 
 4.2 Timing models
 -----------------
 
-The models hold setup and hold at each input and the clock-to-output of each
-output, counted from the clock edge at the block's port with the insertion
-delay included. The worst ``func`` figures of each interface at SS and FF are
-given below, with clock-to-output at 11.52 fF, as read from the models of run
-handoff-1 on the rev A database of run final-4. The rebuilt block of run
-final-7 moves them by the differences of its routing, and its own models are
-in the hand-off. VDD and VSS are supply pins of
-the models, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
+Each mode and corner has two models of one cell, ``tamworth_dde``. The max
+view (``_max.lib``) is write_timing_model's model: setup and hold at each
+input, and the latest clock-to-output and input-to-output arrival of each
+output. The min view (``_min.lib``) has the same setup and hold arcs, and its
+clocked and input-to-output delay tables hold the block's earliest arrivals,
+taken in the same session with that corner alone. The chip reads both, with
+``read_liberty -max`` and ``read_liberty -min`` (or ``define_scene
+-liberty_min``), so that its setup checks use the max view and its hold checks
+behind every output the min view. Arcs count from the clock edge at the
+block's port with the insertion delay included, and VDD and VSS are supply
+pins at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 
-.. table:: Port arcs of the func models (ps)
+The worst ``func`` figures of each interface at SS and FF are given below,
+with clock-to-output at 11.52 fF, as read from the max models of run
+handoff-1 on the rev A database of run final-4. The rebuilt block of run
+final-8 moves them by the differences of its routing, and its own models are
+in the hand-off.
+
+.. table:: Port arcs of the func max models (ps)
 
    ==============================  ======  ============  ============
    Ports                           Arc     SS            FF
@@ -180,22 +192,33 @@ the models, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
    apb_prdata, apb_pslverr, irq    out     496.6         282.7
    ==============================  ======  ============  ============
 
-Three properties of the models matter at the chip level.
+The earliest clock-to-output lies well before the latest on some outputs. At
+SS in func the min view is 77.6 ps earlier for m_axis_tvalid, 89.6 ps for
+s_axis_tready and up to 241.1 ps for apb_prdata[5] (run handoff-2). A hold
+check behind an output that reads the max view alone is that much too
+optimistic.
+
+Every hand-off compares both views with the block's own STA on every port,
+at SS and FF in both modes, with no delay, driver or derate outside the ports
+and 10 fF on each output, and fails on a difference over 2 ps that it does
+not explain (compare.txt). In run handoff-2 every figure of rev A and rev B
+lay within 1.2 ps, the models' outputs being slightly early because the
+tables leave out the wire from each port's buffer to its pin. The report
+explains only the reset ports' figures (below).
+
+Four properties of the models matter at the chip level.
 
 * The clock must be propagated. With an ideal clock, OpenSTA takes the
   block's insertion delay back out of every arc.
-* Each output has its latest clock-to-output only, so a hold check behind an
-  output reads it too late. At SS the earliest clock-to-output of the block was
-  up to 133.2 ps earlier than the model's (m_axis_tvalid). Hold behind the
-  block's outputs must be checked on the netlist and SPEF.
 * The models carry no derate. A chip that derates the model's arcs by its
   own 5% covers the standard cells, but not the 10% that the typical-only
   SRAMs inside take. The block's own timing reports cover those paths.
-
-The SS model and the block's own STA agreed within 0.8 ps in setup, hold and
-latest clock-to-output on ten ports in run final-7 (compare_ss.txt), and the
-earliest clock-to-output of the block was up to 83.7 ps earlier than the
-model's (s_axis_tready).
+* Each reset port's bound to its own synchronizer (set_max_delay
+  -ignore_clock_latency) has no Liberty arc. In func the writer turns it into
+  a setup arc from the clock port (-225.3 ps for core_rst_n and -131.1 ps for
+  apb_presetn at SS), which the chip must not take in place of the bound in
+  the hand-off SDC.
+* The min view keeps the output slews of the latest path.
 
 4.3 Stream ports
 ----------------
@@ -275,15 +298,37 @@ y = 0.80 um and y = 122.32 um, so a grid that feeds the block elsewhere is not
 covered by it.
 
 The specification's limit is a static drop of 3% on each rail at the block,
-which is shared with the chip grid's own drop. The sign-off judged the block
-at 2.30% on VDD and 2.26% on VSS with these feeds at the simulated workload's
-145.3 mW at 960 MHz (run full-7), and at 2.40% and 2.36% at 151.3 mW at
-1.0 GHz (run revb-1). The flow's own analysis in the hand-off of run final-7
-reads 12.40% on VDD and 12.43% on VSS at the same feeds (12.77% and 12.75%
-for rev B). It takes 300.5 mW from the timer's default activity, and the platform's wire and
-via resistances in place of the kit's that the sign-off uses. Half of its drop
-lies in the vias, so it is kept as a map of where the drop falls (the worst
-cells in the second box sum, near mid-height) and not as the block's figure.
+which is shared with the chip grid's own drop. The hand-off's ir.txt is the
+sign-off's figure for the revision: its power on the simulated workload at
+the revision's period and its static drop with these feeds. The sign-off
+figures are given below.
+
+.. table:: Power and static IR drop at the sign-off's feeds
+
+   ========  =========  =======  ==========  ==========  ==========
+   Revision  core_clk   Power    VDD drop    VSS drop    Run
+   ========  =========  =======  ==========  ==========  ==========
+   Rev A     960 MHz    145.3    2.30%       2.26%       full-8
+   Rev B     1.0 GHz    151.3    2.40%       2.36%       revb-2
+   Rev C     1.1 GHz    REVC_MW  REVC_VDD    REVC_VSS    revc-2
+   ========  =========  =======  ==========  ==========  ==========
+
+Power is in mW, and about three quarters of it lies in the SRAMs at the
+power of their typical-only views. The flow's own drop analysis, at the
+timer's default activity and the platform's via resistances, read four to
+five times these figures and is no longer part of the hand-off.
+
+7.3 Clock tree
+--------------
+
+The core clock tree is balanced at the slow corner. Its SRAM branch scales
+less between corners than the register tree, so at FF the histogram macros'
+write clock arrives 60.7 ps after the registers that launch their write
+data, against the same time at SS. Rev A's hold repair therefore put delay
+cells into the write data, which rev C traded back to 10 ps of hold slack at
+FF. The tree is frozen in every ECO revision. A later rebuild of the block
+balances the SRAM branch at both corners. For integration, the block's own
+hold checks cover these paths, and no port is clocked from that branch.
 
 8 Software
 ==========
@@ -299,19 +344,24 @@ row count.
 APB transfers never wait: apb_pready is 1 in every access phase. While the
 APB domain is in reset, a transfer completes with PSLVERR.
 
-9 Rev A and rev B
-=================
+9 Rev A, rev B and rev C
+========================
 
-Rev B runs core_clk at 1000 ps in place of 1041.6 ps. It is reached by ECO
-scripts on rev A's routed database, which only size, swap Vt, buffer and move
-cells, and change at most 3% of the instances. Macros, pins, the clock tree and
-the supply grid stay as rev A built them, so the outline, the pin positions and
-the supply feeds of section 7 hold for both. A round that changes cells
-gives rev B its own netlist, parasitics and GDS, and the stream and scan port
-budgets follow the period (section 4.1).
+Rev B runs core_clk at 1000 ps and rev C at 909.1 ps in place of 1041.6 ps.
+Each is reached by ECO rounds on the routed database of the revision before
+it, which only size, swap Vt, buffer and move cells, and change at most 3% of
+the instances a round and 2,072 over all of a revision's rounds. Macros, pins,
+the clock tree and the supply grid stay as rev A built them, so the outline,
+the pin positions and the supply feeds of section 7 hold for all three. The
+stream and scan port budgets follow the period (section 4.1).
 
-The rev B views are built by ``make handoff-rev-b`` from the rev B build. In
-release 1.0 the ECO round changed no instance, because rev A's routed
-database already meets 1.000 ns (run revb-1: setup +5.5 ps at SS, hold +7.6 ps
-at FF). Rev B's netlist, parasitics, GDS and layout therefore equal rev A's,
-and only its constraints, timing models and reports differ by the period.
+Rev B's round changed no instance, because rev A's routed database already
+meets 1.000 ns (run revb-2: setup +5.5 ps at SS, hold +7.6 ps at FF). Rev B's
+netlist, parasitics, GDS and layout therefore equal rev A's, and only its
+constraints, timing models and reports differ by the period.
+
+Rev C's round changed 101 instances (run revc-1): 50 resized, 34 of them
+hold cells, 45 swapped to SLVT, 6 buffers removed, and 8 of the resized cells
+moved. Every signal net was routed again. Rev C has its own netlist,
+parasitics and GDS, with setup +31.9 ps at SS and hold +7.2 ps at FF (run
+revc-2). Its views are built by ``make handoff-rev-c`` from the rev C build.

@@ -19,7 +19,8 @@ has its own bank of settings and its own tone curve.
 
 The engine is one flat hardened block in ASAP7, named ``tamworth_dde``, with
 22 kit SRAM macros. Rev A is signed off with ``core_clk`` at 960 MHz. Rev B is
-rev A's routed database raised to 1.0 GHz by timing ECO, with no change of
+rev A's routed database raised to 1.0 GHz by timing ECO, and rev C is rev B's
+routed database raised to 1.1 GHz by timing ECO, both with no change of
 function.
 
 Data flows west to east through six units on one pipeline, and an APB4
@@ -541,7 +542,8 @@ unit also has ``gain_visible`` (8), ``limit_visible`` (12), ``plateau_visible``
    Clock       func                                  shift       Uncertainty (setup,
                                                                  hold)
    ==========  ====================================  ==========  =====================
-   core_clk    1.0416 ns (rev A), 1.000 ns (rev B)    10 ns       30 ps, 8 ps
+   core_clk    1.0416 ns (rev A), 1.000 ns (rev B),   10 ns       30 ps, 8 ps
+               0.9091 ns (rev C)
    apb_pclk    10 ns                                 10 ns       30 ps, 8 ps
    ==========  ====================================  ==========  =====================
 
@@ -560,6 +562,14 @@ swap Vt, buffer and move cells. Before rev A's netlist is frozen, a trial ECO
 on its routed database must close 1.000 ns within 3% of instances and within
 the SLVT share of 25% of cells. Rev A records the number of endpoints with less
 than 41.6 ps of setup slack at freeze.
+
+Rev C runs core_clk at 0.9091 ns with every other target unchanged: the
+stream port budgets stay at 45% and 40% of its period, APB at 4.5 ns, scan
+shift at 100 MHz, and the engine gives two pixels a cycle (2,200 Mpixel/s).
+Rev C is reached by ECO rounds on rev B's routed database. They only size,
+swap Vt, buffer and move cells, leave the macros, pins, clock tree, supply
+grid and function as built, and change or add at most 3% of the instances a
+round and at most 2,072 instances (3% of rev A's) over all rounds.
 
 12 Floorplan
 ============

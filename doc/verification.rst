@@ -298,15 +298,19 @@ scripts again and the scan shift simulation on the final netlist.
                                               41.6 ps and under 0 ps of setup slack, the scan_en
                                               paths in shift mode, and the same database timed at
                                               1,000 ps
-   scripts/check_eco.tcl            signoff   rev B against rev A: instances resized, Vt swapped,   rev B rules
-   (make check-eco)                           moved, added and removed per round and in total
-                                              against 3% of rev A's instances; macro places and
+   scripts/check_eco.tcl            signoff   each ECO revision against its start (rev B against    ECO rules,
+   (make check-eco,                           rev A, rev C against rev B): instances resized, Vt    H3
+   check-eco-rev-c)                           swapped, moved, added and removed, each round against
+                                              3% of the instances it starts from and all rounds
+                                              against 3% of rev A's; macro places and
                                               orientations, pin shapes, clock-tree connections and
                                               drivers, and every supply wire and via unchanged
-   mk/handoff.mk                    signoff   every hand-off view of both revisions built and not   --
-   (make handoff)                             empty; flow/scripts/handoff_compare.tcl compares the
-                                              Liberty model's port timing with the block's own STA
-                                              at SS
+   mk/handoff.mk                    signoff   every hand-off view of the three revisions built and  H1, H2
+   (make handoff)                             not empty; flow/scripts/handoff_compare.py sets the
+                                              max and min models against the block's own STA on
+                                              every port at SS and FF in both modes, 2 ps bound;
+                                              flow/scripts/handoff_ir.py takes the IR report from
+                                              the revision's own sign-off result only
    flow/scripts/compare_rc.py       hand      wire RC per layer fitted to extraction, and the       C3
                                               estimate against extraction on the longest and
                                               widest nets
@@ -355,7 +359,15 @@ repository:
                                     a failure on macros; a copy with 4% of the cells swapped to
                                     SLVT: "2,744 of 68,620 instances (4.00%, at most 2,058)",
                                     and a failure on the clock tree, since 17 clock buffers
-                                    were among them
+                                    were among them; a rev C round of 2,100 Vt swaps on rev B's
+                                    database: "2100 of 2072 allowed instances changed or added"
+                                    on the round and on the total
+   flow/scripts/handoff_compare.py  the func SS min model with m_axis_tvalid's earliest arc
+                                    moved 5 ps late, run by make before every comparison: "1
+                                    figures fail the 2.0 ps bound" on that arc alone
+   flow/scripts/handoff_ir.py       rev B's sign-off result given for rev A, rev B's
+                                    configuration at rev A's period, another database and a
+                                    missing result: each an error and no report (run handoff-2)
    model/test_model.py,             a copy of the model with the mirror rule changed to
    model/gen_cases.py --check       -i - 1 (three tests fail, the case check exits 1); a case
                                     folder with an edited, a missing and an extra file
@@ -379,10 +391,12 @@ The following is not verified yet.
   SRAM views, about 5.2 mW a register file, which exceeds the 1.5 mW and
   1.0 mW a macro that the specification assumes. Both are estimates, and the
   drop at the specification's macro power is not measured separately.
-* No chip-level flow has read the hand-off views, the netlist with supply
-  pins has had no LVS of its own, and only the SS timing models of mode func
-  were compared with the block's STA. The Liberty models keep only the latest
-  clock-to-output, so output hold is taken from the netlist and SPEF.
-* The flow's own IR analysis in the hand-off uses the timer's default
-  activity and the platform's resistances, and reads four to five times the
-  sign-off's drop. It serves only as a map of where the drop falls.
+* No chip-level flow has read the hand-off views, and the netlist with supply
+  pins has had no LVS of its own. The TT models are not compared with the
+  block's STA, and the min models keep the output slews of the latest path.
+* The reset ports' bound to their synchronizers (set_max_delay) has no
+  Liberty arc. In func the model writer turns it into a setup arc, which the
+  chip must not take in place of the hand-off SDC's bound.
+* Rev C's round traded hold cells down to 10 ps of hold slack at FF. The
+  histogram write data then leaves its last hold cell with up to 211 ps of
+  slew at SS, inside the 320 ps limit but above the slews of rev A.
