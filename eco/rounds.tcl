@@ -125,7 +125,18 @@ proc repair_on_global_routes {setup_margin hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
     set_dont_use [get_lib_cells $::hold_cells]
     timing_summary $::eco_report "After hold repair, estimates"
+
+    # The round goes on to routing only with hold met at the fast corner
+    # and no pin over its slew or load limit
+    set hold_left [llength [failing_hold]]
+    set electrical_left [dict size [electrical_violators]]
+    puts $::eco_report [format "  %-26s %10d" "failing hold endpoints" $hold_left]
+    puts $::eco_report [format "  %-26s %10d" "slew or load violators" $electrical_left]
     flush $::eco_report
+    if {$hold_left > 0 || $electrical_left > 0} {
+        close $::eco_report
+        error "$::eco_round left $hold_left hold endpoints and $electrical_left slew or load violators"
+    }
 }
 
 # ==============================================================
