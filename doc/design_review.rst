@@ -198,10 +198,11 @@ released figures exactly. The review of its hand-off views and ECO scripts found
                    Vt swap and leaves flops and hold cells alone,    eco/rounds.tcl. Setup is repaired by the      ECO check's per-round limit
                    so it cannot serve the hundred failing endpoints  resizer on global-route estimates (Vt swaps,  seen to fail
                    at 1.1 GHz, and it has never changed an           sizing of cells and registers, buffer
-                   instance.                                         removal) in 30 s, hold cells are traded on
-                                                                     pin queries, and scripts/check_eco.tcl
-                                                                     counts each round by kind against 3% of its
-                                                                     start.
+                   instance.                                         removal) in under a minute, hold cells are
+                                                                     traded on pin queries, and a round stops
+                                                                     before routing on any hold or slew miss.
+                                                                     scripts/check_eco.tcl counts each round by
+                                                                     kind against 3% of its start.
    H4    medium    The SRAM clock branch is balanced at SS alone:    Rev C's round gives back the hold cells'      runs revc-0 and revc-1;
                    at FF the histogram macro's wclk arrives 60.7 ps  delay down to 10 ps of hold slack at FF. A    README and Integration
                    after its launching register, and hold repair     later rebuild balances the SRAM branch at     Notes, section 7.3

@@ -310,7 +310,7 @@ figures are given below.
    ========  =========  =======  ==========  ==========  ==========
    Rev A     960 MHz    145.3    2.30%       2.26%       full-8
    Rev B     1.0 GHz    151.3    2.40%       2.36%       revb-2
-   Rev C     1.1 GHz    REVC_MW  REVC_VDD    REVC_VSS    revc-2
+   Rev C     1.1 GHz    165.9    2.63%       2.59%       revc-2
    ========  =========  =======  ==========  ==========  ==========
 
 Power is in mW, and about three quarters of it lies in the SRAMs at the
@@ -361,7 +361,9 @@ netlist, parasitics, GDS and layout therefore equal rev A's, and only its
 constraints, timing models and reports differ by the period.
 
 Rev C's round changed 101 instances (run revc-1): 50 resized, 34 of them
-hold cells, 45 swapped to SLVT, 6 buffers removed, and 8 of the resized cells
-moved. Every signal net was routed again. Rev C has its own netlist,
-parasitics and GDS, with setup +31.9 ps at SS and hold +7.2 ps at FF (run
-revc-2). Its views are built by ``make handoff-rev-c`` from the rev C build.
+hold cells, 45 swapped to SLVT and 6 buffers removed, and 8 of the resized
+cells moved. Every signal net was routed again but the clock nets, which kept
+their wires unless they reached a resized cell. Rev C has its own netlist,
+parasitics and GDS, with setup +38.0 ps at SS and hold +6.5 ps at FF (run
+revc-2). Its views are built by ``make handoff-rev-c`` from the rev C
+build.

@@ -910,17 +910,23 @@ The remaining margins are given below.
    placed setup WNS at 1.000 ns         -50 ps or better                  +99.5 ps, no endpoint below 0
                                                                           (run place-2)
    latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4)
-   SLVT cells                           25% of standard cells             0.07%, 48 cells (run final-7)
-   rev B ECO, changed or added          3% of instances, 2,072 of         0 (run revb-1)
+   SLVT cells                           25% of standard cells             0.07%, 48 cells (run final-8); rev
+                                                                          C 0.15%, 103 cells (run revc-2)
+   rev B ECO, changed or added          3% of instances, 2,072 of         0 (run revb-2)
    instances                            69,078 in run final-7
-   routed setup and hold at 1.0416 ns   0 ps or better                    +47.1 ps and +7.6 ps (run full-7)
-   endpoints under 41.6 ps of setup     recorded at freeze                0 (runs final-4 and final-7)
+   rev C ECO, changed or added          3% a round, 2,072 over all        101 in round 1, 101 in total
+   instances                            rounds                            (run revc-1)
+   routed setup and hold at 1.0416 ns   0 ps or better                    +47.1 ps and +7.6 ps (run full-8)
+   endpoints under 41.6 ps of setup     recorded at freeze                0 (runs final-4, final-7, final-8)
    slack at 1.0416 ns
-   routed setup and hold at 1.000 ns    0 ps or better                    +5.5 ps and +7.6 ps (run revb-1)
-   clock-pin slew at TT                 60 ps                             39.8 ps (run full-7)
-   static IR drop                       3% a rail                         2.30% VDD, 2.26% VSS (run full-7),
+   routed setup and hold at 1.000 ns    0 ps or better                    +5.5 ps and +7.6 ps (run revb-2)
+   routed setup and hold at 0.9091 ns   0 ps or better                    +38.0 ps and +6.5 ps (run revc-2)
+   clock-pin slew at TT                 60 ps                             39.8 ps (run full-8), 40.5 ps
+                                                                          for rev C (run revc-2)
+   static IR drop                       3% a rail                         2.30% VDD, 2.26% VSS (run full-8),
                                                                           2.40% and 2.36% at 1.000 ns (run
-                                                                          revb-1), section 14
+                                                                          revb-2), 2.63% and 2.59% at
+                                                                          0.9091 ns (run revc-2), section 14
    ===================================  ================================  ===================================
 
 No endpoint of run place-2 fails at 1.000 ns. The worst path runs from the

@@ -299,10 +299,10 @@ scripts again and the scan shift simulation on the final netlist.
                                               paths in shift mode, and the same database timed at
                                               1,000 ps
    scripts/check_eco.tcl            signoff   each ECO revision against its start (rev B against    ECO rules,
-   (make check-eco,                           rev A, rev C against rev B): instances resized, Vt    H3
-   check-eco-rev-c)                           swapped, moved, added and removed, each round against
-                                              3% of the instances it starts from and all rounds
-                                              against 3% of rev A's; macro places and
+   (make check-eco,                           rev A, rev C against rev B): instances resized, Vt     H3
+   check-eco-rev-c)                           swapped, moved, added and removed, each round
+                                              against 3% of the instances it starts from and all
+                                              rounds against 3% of rev A's; macro places and
                                               orientations, pin shapes, clock-tree connections and
                                               drivers, and every supply wire and via unchanged
    mk/handoff.mk                    signoff   every hand-off view of the three revisions built and  H1, H2

@@ -52,7 +52,18 @@ something follow the table, one file each.
    revb-1      sign-off    1000    +5.5      0         +7.6      0         0     9903.5    11fdf93
    release-a   sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    11fdf93
    release-b   sign-off    1000    +5.5      0         +7.6      0         0     9903.5    11fdf93
-   handoff-2   hand-off    1041.6  +47.1     0         +7.6      --        --    9903.5    --
+   handoff-2   hand-off    1041.6  +47.1     0         +7.6      --        --    9903.5    b6f492e
+   revc-0      survey      909.1   -85.4     -2585.0   +7.6      --        --    9903.5    385cb4d
+   revc-1a     ECO round   909.1   +31.9     0         +7.2      0         0     9902.0    1cb62ef
+   revc-1b     ECO round   909.1   +38.0     0         +6.5      0         0     9902.0    cf2819d
+   final-8     final       1041.6  +47.1     0         +7.6      0         0     9903.5    385cb4d
+   full-8      sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    385cb4d
+   revb-2      sign-off    1000    +5.5      0         +7.6      0         0     9903.5    385cb4d
+   revc-1      ECO round   909.1   +38.0     0         +6.5      0         0     9902.0    385cb4d
+   revc-2      sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    385cb4d
+   release-a2  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    385cb4d
+   release-b2  sign-off    1000    +5.5      0         +7.6      0         0     9903.5    385cb4d
+   release-c   sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    385cb4d
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -78,4 +89,11 @@ Records:
   revisions from a clean checkout and the release runs (final-7.rst, revb-1.rst)
 * handoff-2: max and min timing models compared with STA on every port, and
   the IR report from the sign-off result (handoff-2.rst)
+* revc-0: rev B's database at 909.1 ps, failing endpoints by class before
+  rev C's round (revc-0.rst)
+* revc-1a, revc-1b and revc-1: rev C's round, its two trials and the round
+  of the release run (revc-1.rst)
+* final-8, full-8, revb-2, revc-2, release-a2, release-b2 and release-c:
+  ``make signoff`` of the three revisions from a clean checkout and the
+  release runs of release 1.1 (final-8.rst)
 * the RTL freeze of rev A (freeze.rst)

@@ -10,9 +10,11 @@ Rev C runs core_clk at 909.1 ps (1.1 GHz) and is reached by ECO rounds on
 rev B's routed database. Run revc-0 is the survey that precedes the first
 round: ``make rev_c_survey`` (eco/survey.tcl) on rev B's database of run
 revb-1 with its extracted parasitics at both corners and the functional
-constraints at 909.1 ps. One session holds both corners, so its TNS differs from the
-per-corner timing of flow/scripts/report_final.tcl, which reads the same
-101 failing endpoints and -85.4 ps at SS but a TNS of -2,585.0 ps.
+constraints at 909.1 ps. ``make rev_c`` runs it again on every build, and
+run final-8 gave the same figures. One session holds both corners, so its
+TNS differs from the per-corner timing of flow/scripts/report_final.tcl,
+which reads the same 101 failing endpoints and -85.4 ps at SS but a TNS of
+-2,585.0 ps.
 
 1 Start
 =======

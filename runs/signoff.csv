@@ -30,3 +30,19 @@ tamworth_dde_revb,setup_slack_ns,0.005536
 tamworth_dde_revb,synth_cells,64906
 tamworth_dde_revb,timed_endpoints,50329
 tamworth_dde_revb,wire_length_um,355761
+tamworth_dde_revc,bench_latency_cycles,42
+tamworth_dde_revc,bench_mpix_s,1920.1
+tamworth_dde_revc,cell_area_um2,9902.02
+tamworth_dde_revc,core_area_um2,28226.9
+tamworth_dde_revc,die_area_um2,29785.2
+tamworth_dde_revc,excepted_endpoints,796
+tamworth_dde_revc,exceptions,23
+tamworth_dde_revc,hold_slack_ns,0.006469
+tamworth_dde_revc,max_delays_ns,14.2196
+tamworth_dde_revc,period_ns,0.9091
+tamworth_dde_revc,power_mw,165.868
+tamworth_dde_revc,revc_mpix_s,2199.95
+tamworth_dde_revc,setup_slack_ns,0.03796
+tamworth_dde_revc,synth_cells,64906
+tamworth_dde_revc,timed_endpoints,50329
+tamworth_dde_revc,wire_length_um,354979
