@@ -201,9 +201,10 @@ optimistic.
 Every hand-off compares both views with the block's own STA on every port,
 at SS and FF in both modes, with no delay, driver or derate outside the ports
 and 10 fF on each output, and fails on a difference over 2 ps that it does
-not explain (compare.txt). In run handoff-2 every figure of rev A and rev B
-lay within 1.2 ps, the models' outputs being slightly early because the
-tables leave out the wire from each port's buffer to its pin. The report
+not explain (compare.txt). In run final-8 every figure lay within 1.2 ps for
+rev A and rev B and within 1.3 ps for rev C, the models' outputs being
+slightly early because the tables leave out the wire from each port's buffer
+to its pin. The report
 explains only the reset ports' figures (below).
 
 Four properties of the models matter at the chip level.

@@ -398,5 +398,5 @@ The following is not verified yet.
   Liberty arc. In func the model writer turns it into a setup arc, which the
   chip must not take in place of the hand-off SDC's bound.
 * Rev C's round traded hold cells down to 10 ps of hold slack at FF. The
-  histogram write data then leaves its last hold cell with up to 211 ps of
+  histogram write data then leaves its last hold cell with up to 210 ps of
   slew at SS, inside the 320 ps limit but above the slews of rev A.
