@@ -121,4 +121,14 @@ and 2.63% and 2.59% for rev C, each from its own sign-off result.
 4 Release runs
 ==============
 
-RELEASE_TEXT
+``signoff run --release`` ran on each configuration in the build of run
+final-8, five threads each and all three at once, with the results written
+apart (build/signoff/release_a, release_b and release_c). They took about 19
+minutes together and ended::
+
+   SIGNOFF PASS tamworth_dde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tamworth_dde_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tamworth_dde_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+These are runs release-a2, release-b2 and release-c of the run table. The
+record check passed on each against runs/signoff.csv as run final-8 wrote it.
