@@ -85,8 +85,8 @@ the workload case.
 
 ## What is checked
 
-* `make ci` on every landing (6.5 minutes for .ci/run on a clean clone at
-  four threads): the model's self-checks, `signoff run --only
+* `make ci` on every landing (7.4 minutes for .ci/run on a clean clone of
+  commit fe7279c at eight threads): the model's self-checks, `signoff run --only
   lock,design,bench,coverage,mutants` (the twelve bench runs, 99.5% of lines
   and 98.6% of branches covered, every drawn mutant caught), the four-state
   Icarus run (tests/xcheck), the latency and data check at LANES 2 and 4
