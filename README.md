@@ -86,9 +86,9 @@ the workload case.
 ## What is checked
 
 * `make ci` on every landing (7.4 minutes for .ci/run on a clean clone of
-  commit fe7279c at eight threads): the model's self-checks, `signoff run --only
-  lock,design,bench,coverage,mutants` (the twelve bench runs, 99.5% of lines
-  and 98.6% of branches covered, every drawn mutant caught), the four-state
+  commit fe7279c at eight threads): the model's self-checks, `signoff run
+  --only lock,design,bench,coverage,mutants` (the twelve bench runs, 99.5% of
+  lines and 98.6% of branches covered, every drawn mutant caught), the four-state
   Icarus run (tests/xcheck), the latency and data check at LANES 2 and 4
   (tests/lanes), the flow through global placement with its constraint and
   supply checks, the scan shift simulation through all 16 chains of the
