@@ -33,6 +33,7 @@ LIBRARY        := flow/lib/platform.tcl flow/lib/openroad.tcl flow/$(DESIGN)/set
 -include mk/ci.mk
 -include mk/rev_b.mk
 -include mk/rev_c.mk
+-include mk/rev_b1.mk
 -include mk/handoff.mk
 -include sim/kit_cells.mk
 
@@ -202,34 +203,14 @@ clean_flow:
 # Sign-off
 # ==============================================================
 
-# The whole sign-off run on rev A's final database and the project's own
-# checks that the command does not make, then the rounds, sign-off run
-# and checks of rev B and of rev C, and the hand-off views of all three.
-# signoff run exits 0 on an open verdict whose misses are all in
-# signoff/pending.
-.PHONY: signoff check-final
-
-# Every step runs even when an earlier one fails, and the target fails
-# at the end if any did. SIGNOFF_ARGS=--record writes the run's figures
-# to runs/signoff.csv.
-SIGNOFF_ARGS   ?=
-
-signoff: $(BUILD)/6_final.odb
-	@failed=""; \
-	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
-	run signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS); \
-	run $(MAKE) --no-print-directory final_reports rev_b_reports; \
-	run bash tests/xcheck/run.sh; \
-	run bash tests/lanes/run.sh; \
-	run bash tests/scan/run.sh; \
-	run $(MAKE) --no-print-directory check-targets; \
-	run $(MAKE) --no-print-directory check-final; \
-	run $(MAKE) --no-print-directory signoff-rev-b; \
-	run $(MAKE) --no-print-directory signoff-rev-c; \
-	run $(MAKE) --no-print-directory handoff; \
-	if [ -n "$$failed" ]; then echo -e "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+# make signoff runs the whole sign-off of every revision and the
+# project's own checks as steps side by side (mk/signoff.mk). signoff
+# run exits 0 on an open verdict whose misses are all in signoff/pending.
+.PHONY: check-final
 
 # Threshold voltage share and utilization of the routed block
 check-final: $(BUILD)/6_final.odb
 	FINAL_ODB=$< $(OPENROAD) scripts/check_final.tcl
+
+# The steps of make signoff name the reports above
+-include mk/signoff.mk

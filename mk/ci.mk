@@ -19,6 +19,7 @@ ci:
 	$(MAKE) --no-print-directory ci-scan
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory ci-rev-b1
 
 ci-model:
 	python3 -m unittest model.test_model

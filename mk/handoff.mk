@@ -5,18 +5,21 @@
 # Each revision's routed build, core_clk period and sign-off
 # configuration, and the folder of that configuration's sign-off
 # result. One rule set below serves every revision: handoff-rev-a,
-# handoff-rev-b and handoff-rev-c call it with HANDOFF_BUILD,
+# handoff-rev-b, handoff-rev-c and handoff-rev-b1 call it with HANDOFF_BUILD,
 # HANDOFF_PERIOD_PS, HANDOFF_CONFIG and HANDOFF_SIGNOFF set, and every
 # view lands in HANDOFF_BUILD/handoff.
 HANDOFF_BUILD_A   ?= build/$(DESIGN)
 HANDOFF_BUILD_B   ?= $(or $(REV_B_BUILD),build/$(DESIGN)_revb)
 HANDOFF_BUILD_C   ?= $(or $(REV_C_BUILD),build/$(DESIGN)_revc)
+HANDOFF_BUILD_B1  ?= $(or $(REV_B1_BUILD),build/$(DESIGN)_revb1)
 HANDOFF_PERIOD_A  := 1041.6
 HANDOFF_PERIOD_B  := 1000
 HANDOFF_PERIOD_C  := 909.1
+HANDOFF_PERIOD_B1 := 1000
 HANDOFF_CONFIG_A  ?= signoff/$(DESIGN).toml
 HANDOFF_CONFIG_B  ?= signoff/$(DESIGN)_revb.toml
 HANDOFF_CONFIG_C  ?= signoff/$(DESIGN)_revc.toml
+HANDOFF_CONFIG_B1 ?= signoff/$(DESIGN)_revb1.toml
 
 # signoff writes a configuration's result to build/signoff/NAME, NAME
 # being the configuration's file name
@@ -24,15 +27,16 @@ handoff_result     = build/signoff/$(basename $(notdir $(1)))
 HANDOFF_SIGNOFF_A ?= $(call handoff_result,$(HANDOFF_CONFIG_A))
 HANDOFF_SIGNOFF_B ?= $(call handoff_result,$(HANDOFF_CONFIG_B))
 HANDOFF_SIGNOFF_C ?= $(call handoff_result,$(HANDOFF_CONFIG_C))
+HANDOFF_SIGNOFF_B1 ?= $(call handoff_result,$(HANDOFF_CONFIG_B1))
 
 HANDOFF_BUILD     ?= $(HANDOFF_BUILD_A)
 HANDOFF_PERIOD_PS ?= $(HANDOFF_PERIOD_A)
 HANDOFF_CONFIG    ?= $(HANDOFF_CONFIG_A)
 HANDOFF_SIGNOFF   ?= $(HANDOFF_SIGNOFF_A)
 
-.PHONY: handoff handoff-rev-a handoff-rev-b handoff-rev-c handoff-views handoff-force
+.PHONY: handoff handoff-rev-a handoff-rev-b handoff-rev-c handoff-rev-b1 handoff-views handoff-force
 
-handoff: handoff-rev-a handoff-rev-b handoff-rev-c
+handoff: handoff-rev-a handoff-rev-b handoff-rev-c handoff-rev-b1
 
 handoff-rev-a:
 	@for file in 6_final.odb 6_final.gds; do \
@@ -54,6 +58,13 @@ handoff-rev-c:
 	done
 	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_BUILD_C) HANDOFF_PERIOD_PS=$(HANDOFF_PERIOD_C) \
 	    HANDOFF_CONFIG=$(HANDOFF_CONFIG_C) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_C)
+
+handoff-rev-b1:
+	@for file in 6_final.odb 6_final.gds; do \
+	    test -s $(HANDOFF_BUILD_B1)/$$file || { echo "handoff: $(HANDOFF_BUILD_B1) has no $$file"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(HANDOFF_BUILD_B1) HANDOFF_PERIOD_PS=$(HANDOFF_PERIOD_B1) \
+	    HANDOFF_CONFIG=$(HANDOFF_CONFIG_B1) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_B1)
 
 # ==============================================================
 # Views

@@ -6,7 +6,9 @@
 # database that a revision's rounds start from, ECO_BUILD the
 # revision's folder, which holds each round's database and the final
 # 6_final.odb, and ECO_BUDGET_ODB the database whose instance count sets
-# the total limit (rev A's; the start by default).
+# the total limit (rev A's; the start by default). ECO_PATCHES names the
+# rounds that are functional patches, which may add and remove cells and
+# registers but move no base cell.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,6 +20,7 @@ proc setting {name default} {
 set start_odb   [setting ECO_START_ODB  build/tamworth_dde/6_final.odb]
 set eco_build   [setting ECO_BUILD      build/tamworth_dde_revb]
 set budget_odb  [setting ECO_BUDGET_ODB $start_odb]
+set patches     [setting ECO_PATCHES    ""]
 set eco_limit   0.03
 
 set failures 0
@@ -129,10 +132,109 @@ proc snapshot {path} {
         }
     }
 
+    # Wiring of every signal net, entry by entry: each opcode of the
+    # wire and its data (a coordinate, layer, via or pin)
+    set wires {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        set signature {}
+        if {$wire ne "NULL"} {
+            for {set index 0} {$index < [$wire count]} {incr index} {
+                lappend signature [$wire getOpcode $index] [$wire getData $index]
+            }
+        }
+        dict set wires [$net getName] $signature
+    }
+
+    # Clock group and scan chain of every register: the clock gate or
+    # port behind its clock pin, and the scan input port at the head of
+    # its chain
+    set registers {}
+    set ::chain_heads {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+            dict set registers [$inst getName] [list [clock_group $inst] [chain_head $block $inst]]
+        }
+    }
+
     set count [dict size $cells]
     odb::dbDatabase_destroy $db
     return [dict create path $path count $count cells $cells macros [lsort $macros] \
-        pins [lsort $pins] clocks [lsort $clocks] supply [lsort $supply]]
+        pins [lsort $pins] clocks [lsort $clocks] supply [lsort $supply] \
+        wires $wires registers $registers]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_group {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return "none"
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$source getName]
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return "none"
+}
+
+# The chain is walked back from SI through flops and any buffers or
+# hold cells on the shift path, and each flop's head is kept, so that
+# every walk ends at the first flop already known
+proc chain_head {block inst} {
+    set trail {}
+    set head  "none"
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL" && [llength $trail] < 20000} {
+        set port ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+            }
+        }
+        if {$port ne ""} {
+            set head $port
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set source [$driver getInst]
+        if {[regexp {^SDF[HL]x} [[$source getMaster] getName]]} {
+            if {[dict exists $::chain_heads [$source getName]]} {
+                set head [dict get $::chain_heads [$source getName]]
+                break
+            }
+            lappend trail [$source getName]
+            set net [[$source findITerm SI] getNet]
+        } else {
+            set net [[$source findITerm A] getNet]
+        }
+    }
+    foreach name $trail {
+        dict set ::chain_heads $name $head
+    }
+    dict set ::chain_heads [$inst getName] $head
+    return $head
 }
 
 # ==============================================================
@@ -184,14 +286,35 @@ proc compare_cells {before after} {
             incr changed
         }
     }
+    set wires_a [dict get $before wires]
+    set rerouted 0
+    dict for {name wire} [dict get $after wires] {
+        if {![dict exists $wires_a $name] || [dict get $wires_a $name] ne $wire} {
+            incr rerouted
+        }
+    }
+    set registers_a [dict get $before registers]
+    set registers {}
+    dict for {name entry} [dict get $after registers] {
+        if {![dict exists $registers_a $name]} {
+            lassign $entry group chain
+            dict incr registers "$group, $chain"
+        }
+    }
     return [dict create resized $resized swapped $swapped moved $moved \
-        added $added removed $removed changed $changed]
+        added $added removed $removed changed $changed rerouted $rerouted registers $registers]
 }
 
 proc change_text {counts} {
-    return [format "%d resized, %d Vt swapped, %d moved, %d added, %d removed" \
+    return [format "%d resized, %d Vt swapped, %d moved, %d added, %d removed, %d nets rerouted" \
         [dict get $counts resized] [dict get $counts swapped] [dict get $counts moved] \
-        [dict get $counts added] [dict get $counts removed]]
+        [dict get $counts added] [dict get $counts removed] [dict get $counts rerouted]]
+}
+
+proc register_text {counts} {
+    foreach {key count} [dict get $counts registers] {
+        puts [format "        %4d registers added on %s" $count $key]
+    }
 }
 
 # ==============================================================
@@ -222,6 +345,14 @@ foreach round_odb $rounds {
     } else {
         fail $round $message
     }
+    register_text $counts
+    if {$round in $patches} {
+        if {[dict get $counts moved] == 0} {
+            pass $round "no base cell moved"
+        } else {
+            fail $round "[dict get $counts moved] base cells moved"
+        }
+    }
     set previous $current
 }
 
@@ -235,13 +366,16 @@ if {$total <= $budget} {
 } else {
     fail total $message
 }
+register_text $counts
 
 # ==============================================================
 # Frozen structures
 # ==============================================================
 
-# Differences are listed by entry, the first few of each side
-proc compare_frozen {target label before after} {
+# Differences are listed by entry, the first few of each side. The
+# clock pins of registers that a patch added join existing clock nets,
+# and are counted apart.
+proc compare_frozen {target label before after {added_sinks {}}} {
     set list_a [dict get $before $target]
     set list_b [dict get $after $target]
     if {$list_a eq $list_b} {
@@ -250,15 +384,22 @@ proc compare_frozen {target label before after} {
     }
     set only_a {}
     set only_b {}
+    set sinks  0
     foreach entry $list_a {
         dict set only_a $entry 1
     }
     foreach entry $list_b {
         if {[dict exists $only_a $entry]} {
             dict unset only_a $entry
+        } elseif {[llength [split $entry " "]] == 2 && [lindex [split $entry " "] 1] in $added_sinks} {
+            incr sinks
         } else {
             lappend only_b $entry
         }
+    }
+    if {[dict size $only_a] == 0 && [llength $only_b] == 0} {
+        pass $target "[llength $list_a] $label as at the start, and $sinks clock pins of added registers"
+        return
     }
     fail $target "[dict size $only_a] $label of the start missing or changed, [llength $only_b] new"
     foreach entry [lrange [dict keys $only_a] 0 4] {
@@ -271,7 +412,13 @@ proc compare_frozen {target label before after} {
 
 compare_frozen macros "macro places and orientations" $start $final
 compare_frozen pins   "pin shapes"                    $start $final
-compare_frozen clocks "clock connections and drivers" $start $final
+set added_sinks {}
+foreach name [dict keys [dict get $final registers]] {
+    if {![dict exists [dict get $start registers] $name]} {
+        lappend added_sinks $name/CLK
+    }
+}
+compare_frozen clocks "clock connections and drivers" $start $final $added_sinks
 compare_frozen supply "supply wire and via shapes"    $start $final
 
 if {$failures == 0} {

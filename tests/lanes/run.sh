@@ -7,10 +7,12 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 
-# LANES_CASE names another case folder. Extra arguments go to both
-# simulations as plusargs, for example +latency=N.
+# LANES_CASE names another case folder and RTL_DIR a modified copy of
+# the RTL. Extra arguments go to both simulations as plusargs, for
+# example +latency=N.
 build=${LANES_BUILD:-build/lanes}
 case_dir=${LANES_CASE:-tests/cases/workload}
+rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
 for tool in verilator jq make timeout; do
@@ -22,7 +24,7 @@ for file in design.json sim/kit_cells.mk tests/lanes/lanes_tb.sv \
 done
 
 make --no-print-directory -f sim/kit_cells.mk sim-cells > /dev/null
-rtl=$(jq -r '.files[]' design.json)
+rtl=$(jq -r '.files[]' design.json | sed "s#^rtl/#$rtl_dir/#")
 
 # ==============================================================
 # Builds
