@@ -37,63 +37,6 @@ proc wire_snapshot {} {
 # Held nets
 # ==============================================================
 
-# The shapes of a net's wire on the two lowest metals and the via
-# between them, where new pins are reached, are tested against the boxes
-# of the cells that the change placed. A net that crosses one is not
-# held, since its fixed wire can leave a new pin without access.
-proc over_cells {net cells} {
-    if {[dict size $cells] == 0} {
-        return 0
-    }
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [odb::dbWirePathShape_shape_get $piece]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
-                    continue
-                }
-            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-                continue
-            }
-            set row [expr {[$shape yMin] / $::cell_grid}]
-            for {set key [expr {[$shape xMin] / $::cell_grid}]} {$key <= [$shape xMax] / $::cell_grid} {incr key} {
-                foreach box [expr {[dict exists $cells $key,$row] ? [dict get $cells $key,$row] : {}}] {
-                    lassign $box x1 y1 x2 y2
-                    if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
-                        return 1
-                    }
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# Cell boxes, widened by two M2 pitches, filed by grid square
-set cell_grid 2000
-proc cell_boxes {insts} {
-    set cells {}
-    set margin 144
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x1 [expr {[$box xMin] - $margin}]
-        set y1 [expr {[$box yMin] - $margin}]
-        set x2 [expr {[$box xMax] + $margin}]
-        set y2 [expr {[$box yMax] + $margin}]
-        for {set key [expr {$x1 / $::cell_grid}]} {$key <= $x2 / $::cell_grid} {incr key} {
-            for {set row [expr {$y1 / $::cell_grid}]} {$row <= $y2 / $::cell_grid} {incr row} {
-                dict lappend cells $key,$row [list $x1 $y1 $x2 $y2]
-            }
-        }
-    }
-    return $cells
-}
-
 proc hold_net {net} {
     set swire [odb::dbSWire_create $net ROUTED]
     set paths  [odb::dbWirePathItr]
@@ -154,24 +97,17 @@ proc clear_pin_access {} {
 }
 
 # The router also clears the wires of the held nets, so each one's wire
-# is copied into a scratch block first and copied back at the end.
-# Nets are freed, and their wires routed again, where a held wire would
-# block the change: those over the cells that the change placed, then
-# those in a router marker after a first short route, and any whose pin
-# has no access point left (DRT-1231). Each freed net is returned with
-# its reason, for the report.
-proc route_free_nets {drc_file log_file placed} {
-    set cells [cell_boxes $placed]
+# is copied into a scratch block first and copied back at the end. A
+# held wire can block a new pin, so the first routes are short, and a
+# held net in a router marker after one is freed and routed again with
+# the changed nets, as is a net whose pin has no access point left
+# (DRT-1231). Each freed net is returned with its reason, for the report.
+proc route_free_nets {drc_file log_file} {
     set store [odb::dbBlock_create [block] held_wires]
     set held  {}
     set freed {}
     foreach net [[block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {[over_cells $net $cells]} {
-            odb::dbWire_destroy [$net getWire]
-            lappend freed [list [$net getName] "its wire crossed a placed cell"]
             continue
         }
         set copy [odb::dbNet_create $store "held_[dict size $held]"]
@@ -182,8 +118,9 @@ proc route_free_nets {drc_file log_file placed} {
 
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         clear_pin_access
+        grt::clear_route_guides
         global_route -congestion_iterations 30
-        set iterations [expr {$attempt < 4 ? 12 : $::route_iterations}]
+        set iterations [expr {$attempt < 4 ? 6 : $::route_iterations}]
         utl::teeFileBegin $log_file
         set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations \
             -verbose 1} message]
@@ -205,7 +142,10 @@ proc route_free_nets {drc_file log_file placed} {
             set file [open $drc_file]
             foreach line [split [read $file] \n] {
                 if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-                    foreach source $sources {
+                    foreach source [split [string trim $sources] " "] {
+                        if {![regsub {^net:} $source {} source]} {
+                            continue
+                        }
                         set net [[block] findNet $source]
                         if {$net ne "NULL" && [dict exists $held [$net getName]]} {
                             lappend release [list $net "its held wire was in a router marker"]
@@ -215,7 +155,7 @@ proc route_free_nets {drc_file log_file placed} {
             }
             close $file
         }
-        if {[llength $release] == 0} {
+        if {!$status && [router_markers $drc_file] == 0} {
             break
         }
         set seen {}

@@ -510,7 +510,7 @@ puts $eco_report [format "  %-26s %10d" "nets with changed pins" $changed_nets]
 flush $eco_report
 
 set drc_file  $build_dir/reports/${eco_round}_drc.rpt
-set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log $new_cells]
+set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log]
 puts $eco_report [format "  %-26s %10d" "nets freed" [llength $freed]]
 foreach entry $freed {
     puts $eco_report [format "    %-40s %s" {*}$entry]

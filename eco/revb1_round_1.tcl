@@ -84,11 +84,7 @@ dict for {name -} $touched {
 puts $eco_report [format "  %-26s %10d" "nets with changed pins" [dict size $touched]]
 
 set drc_file  $build_dir/reports/${eco_round}_drc.rpt
-set placed {}
-foreach name [dict keys $moving] {
-    lappend placed [[block] findInst $name]
-}
-set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log $placed]
+set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log]
 puts $eco_report [format "  %-26s %10d" "nets freed" [llength $freed]]
 foreach entry $freed {
     puts $eco_report [format "    %-40s %s" {*}$entry]
