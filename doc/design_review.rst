@@ -12,11 +12,12 @@ TAMWORTH-DDE Design Review
 The block plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
 reading of the plan and requirements added the cases S1 to S5, the
-specification work added the cases P1 to P6, a reading of rev A's first
-clean sign-off runs added the cases C1 to C6, and the review of release 1.0
-added the cases H1 to H4. Each row gives the failing case,
-its severity, the fix now in the specification, and the test or run that
-covers it. Test names are the bench runs (``+test=NAME``), the project's own
+specification work added the cases P1 to P6, and a reading of rev A's first
+clean sign-off runs added the cases C1 to C6. The reviews of release 1.0 and
+release 1.1 added the cases H1 to H5, and the review of the rev B1 change
+added the cases E1 to E4. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Test names
+are the bench runs (``+test=NAME``), the model tests, the project's own
 scripts and the runs of the run table.
 
 2 First review
@@ -174,7 +175,8 @@ before the closing run.
 ================
 
 A rebuild of release 1.0 from a clean checkout on another machine gave the
-released figures exactly. The review of its hand-off views and ECO scripts found these faults.
+released figures exactly. The review of its hand-off views and ECO scripts found
+the faults H1 to H4, and the review of release 1.1 found H5.
 
 .. table:: Release review findings
 
@@ -209,5 +211,63 @@ released figures exactly. The review of its hand-off views and ECO scripts found
                    put three HB4xp67 cells (329 ps at SS) into the   both corners; the weakness of rev A's tree
                    write data, which fails setup by 85.4 ps at       is stated for integration.
                    909.1 ps.
+   H5    medium    Every round routes every signal net again. Rev    A patch or round routes again only the nets   run revb1-1a: 150 nets
+                   C's round changed 101 instances and then          whose pins changed, and holds every other     routed, no other net
+                   rerouted every signal net but the clock's         routed net as fixed special wiring during     changed; open for rev B1's
+                   (69,542 nets in run revc-1, 50,112 in the         the route (eco/incremental.tcl). A held net   patch (runs revb1-1b to
+                   sign-off's nets_rerouted figure), so every metal  that blocks the change, or whose pin finds    revb1-1d, signoff/pending)
+                   mask and the parasitics of every net change for   no access point (DRT-1231), is freed, routed
+                   101 cells. The worst hold endpoint at FF moved    again and named in the report. Rev C stays
+                   from +7.6 to +6.5 ps, although the round never    as released.
+                   touched its cells.
    ====  ========  ================================================  ============================================  ============================
 
+7 Rev B1 review
+===============
+
+Rev B1 adds detail coring to rev B by a functional ECO (Specification,
+sections 4.5, 6.5, 8 and 11). The change was reviewed once before its design
+work by one reader who had only the requirements and the description of the
+change, working cases in ordinary operation, at limits and mode changes, and
+against the budgets. The review found these faults, and the specification
+carries each fix.
+
+.. table:: Rev B1 review findings
+
+   ====  ========  ================================================  ============================================  ============================
+   ID    Severity  Failing case                                      Fix                                           Covered by
+   ====  ========  ================================================  ============================================  ============================
+   E1    high      The limit stage (gained_stage4 to                 c, -c, c + lim and -(c + lim) are formed a    model test CoringTest;
+                   limited_stage5) is about 15 levels. Coring in     stage early and registered per slot beside    placed and routed timing of
+                   series (negate c, compare dg with c and -c,       limit_stage4. The stage forms dg - c and      the limit stage (run
+                   select dg - c or dg + c) ahead of the limit       dg + c in parallel with four compares and     revb1-1)
+                   compare adds about 9 levels, so the stage needs   selects one of five values (Specification,
+                   about 1,060 ps at 44 ps a level at SS against     section 6.5).
+                   about 820 ps of logic time at 1.000 ns. SLVT
+                   swaps give back 15 to 20%, and no stage may be
+                   added.
+   E2    high      Holding and shadow are one 194-bit vector {bank   Both CORING fields are appended above bit     cone list of run revb1-0: no
+                   1, bank 0}. Widening each bank from 97 to 109     193 (bits 217:194), so every existing copy    copy register among those
+                   bits moves bank 1's EPSILON bit 0 from            register keeps its name and next state. Only  changed
+                   holding[97] to holding[109], so all 97 holding    cells left without a load are removed
+                   and 97 shadow registers of bank 1 change next     (Specification, sections 8 and 11).
+                   state, with every load behind them. That is
+                   about 1,100 instances before any coring logic,
+                   and over the 2,072 allowed with the coring
+                   cones.
+   E3    medium    Rev B's worst endpoint (+5.5 ps, the lane 0       Base-cell placement is not frozen in rev      scripts/check_eco.tcl counts
+                   histogram write) lies in the tone column, where   B1's sign-off configuration. The ECO check    per round, failing the patch
+                   the coring cells land. A timing round after the   counts moved base cells, and the patch        on any moved base cell
+                   patch resizes and moves cells (rev C's round      itself must move none (Specification,
+                   moved 8 resized cells), which a frozen-placement  section 11).
+                   check fails unless each is listed, and they are
+                   known only after the round.
+   E4    medium    The per-slot thresholds must follow the slot's    Every new register joins the clock net of     run streams (coring_streams
+                   stream, as limit_stage4 does. On the shadow gate  the group that the RTL puts it in at its      with a stalled sink);
+                   they load only at a copy and keep one stream's    nearest leaf, the thresholds that of the      equivalence with the
+                   value for a whole frame, so a thermal frame at    tone pipeline gate (Specification, section    reference netlist
+                   CORING 8 after a visible frame at CORING 0 is     11). The ECO check counts the clock pins of
+                   cored with 0. On the ungated clock they load      added registers apart from the frozen tree.
+                   during stalls, and equivalence, which takes
+                   clock gates as enables, fails.
+   ====  ========  ================================================  ============================================  ============================

@@ -19,7 +19,9 @@ Three revisions are delivered. Rev A runs core_clk at 960 MHz. Rev B is a
 timing ECO on rev A's routed database that runs core_clk at 1.0 GHz, and rev C
 is a timing ECO on rev B's routed database that runs core_clk at 1.1 GHz. Both
 keep the outline, the pins, the supply grid, the clock tree and the function
-of rev A (section 9).
+of rev A (section 9). Rev B1, the B stepping with detail coring, is being
+made as a functional ECO on rev B's routed database and has no views yet
+(section 9).
 
 The figures in these notes come from the hand-off views that ``make signoff``
 built in run final-8, whose three databases are signed off (runs full-8,
@@ -368,3 +370,12 @@ their wires unless they reached a resized cell. Rev C has its own netlist,
 parasitics and GDS, with setup +38.0 ps at SS and hold +6.5 ps at FF (run
 revc-2). Its views are built by ``make handoff-rev-c`` from the rev C
 build.
+
+Rev B1 adds the CORING register of each bank and reads ID 0x0DDE0101
+(Interface, section 2). Its patch keeps rev B's ports, pins, outline, supply
+grid and clock tree: new registers join existing leaf nets of their clock
+groups, and no clock buffer or gate is added, moved or resized. Only the nets
+whose pins change are routed again, with every other wire held. The patch is
+placed but not yet routed clean, and rev B1 has no hand-off views
+(runs revb1-0 and revb1-1). ``make handoff-rev-b1`` builds them from rev B1's
+build once it is signed off.

@@ -63,7 +63,8 @@ others.
    ========  ==============  ======  ==========================================
    Address   Name            Access  Function
    ========  ==============  ======  ==========================================
-   0x000     ID              RO      0x0DDE0100
+   0x000     ID              RO      0x0DDE0100 in rev A, B and C,
+                                     0x0DDE0101 in rev B1
    0x004     CTRL            RW      bit 0 ENABLE
    0x008     STATUS          RO      bit 0 CORE_READY, bit 1 BUSY
    0x00C     IRQ_STATUS      W1C     bit 0 FRAME_DONE, bit 1 STREAM_ERROR
@@ -89,6 +90,8 @@ Both banks have the same layout, at offsets from 0x100 (visible) and 0x200
                                            multiple 4
    0x14    STRIP_HEIGHT  12:0   64         16 to 4096  rows a strip (4096 written as 0)
    0x18    STRIP_COUNT   6:0    1          1 to 64     strips a frame (64 written as 0)
+   0x1C    CORING        11:0   0          any         coring threshold, output
+                                                       LSBs (rev B1 only)
    ======  ============  =====  =========  ==========  ==============================
 
 STRIP_HEIGHT holds 4096 as 0 and STRIP_COUNT holds 64 as 0. The legal field
@@ -97,6 +100,14 @@ STRIP_COUNT. A write whose merged field value is not legal completes
 with PSLVERR = 1 and leaves the register unchanged. A write to a read-only
 register, and any access to an address not in the map, completes with
 PSLVERR = 1, changes nothing and reads 0.
+
+In rev A, B and C offset 0x1C of each bank (0x11C and 0x21C) is not in the
+map, so an access there completes with PSLVERR = 1. In rev B1 these addresses
+hold CORING and are accessed without error, like the other bank registers.
+
+Every bank register, CORING included, reaches the engine through the register
+copy taken at a frame start (Specification, section 8). A value written during
+a frame therefore applies from the next frame of that stream.
 
 .. table:: Control and status bits
 

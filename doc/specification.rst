@@ -21,7 +21,10 @@ The engine is one flat hardened block in ASAP7, named ``tamworth_dde``, with
 22 kit SRAM macros. Rev A is signed off with ``core_clk`` at 960 MHz. Rev B is
 rev A's routed database raised to 1.0 GHz by timing ECO, and rev C is rev B's
 routed database raised to 1.1 GHz by timing ECO, both with no change of
-function.
+function. Rev B1 is rev B with one change of function, detail coring
+(section 4.5), made as a functional ECO on rev B's routed database and run at
+1.0 GHz. Rev A, rev B and rev C are not changed by it, and software tells rev
+B1 apart by its ID value (Interface, section 2).
 
 Data flows west to east through six units on one pipeline, and an APB4
 register file sits at the north edge on its own clock.
@@ -190,6 +193,21 @@ The lookup of base q is::
 The shift by 6 takes the gain's four fraction bits and the two bits between the
 14-bit input and the 12-bit output. ``out`` is the output pixel.
 
+Rev B1 cores the gained detail before it is limited. With CORING taken from
+the bank of the frame's stream, dl becomes::
+
+   c     = 16 CORING
+   dc    = dg - c                                     if dg > c
+         = dg + c                                     if dg < -c
+         = 0                                          otherwise
+   dl    = min(lim, max(-lim, dc))
+
+d, g, dg, lim and out are as above. A detail whose magnitude is at most c
+gives 0, and a larger one loses c of its magnitude and keeps its sign, so the
+output has no step at the threshold. With CORING = 0, dc equals dg and every
+output equals rev B's. The histogram and the curve build take only the base,
+so coring leaves the curves unchanged.
+
 4.6 Histogram
 -------------
 
@@ -355,6 +373,49 @@ pipeline does not advance delays both streams by one cycle.
    =================================================  ======
 
 At LANES = 4 a beat is one slot and each window waits one slot, so L is 39.
+Rev B1 adds no port, memory or stage, so its L is also 42 cycles.
+
+6.5 Limit stage of rev B1
+-------------------------
+
+The limit stage of each lane (``dde_detail``, from gained_stage4 to
+limited_stage5) has no time at 1.0 GHz for a coring compare and select in
+series with the limit compare (Design Review, section 7). The thresholds
+depend only on the settings of the slot's stream, so rev B1 forms them one
+stage early in ``dde_tone`` and registers them per slot beside limit_stage4,
+on the tone pipeline's gated clock. c + lim is at most 16 x 8190 = 131,040,
+so each threshold fits an 18-bit signed register:
+
+.. table:: Threshold registers of rev B1
+
+   ======================  ==========
+   Register                Value
+   ======================  ==========
+   coring_high_stage4      c
+   coring_low_stage4       -c
+   saturate_high_stage4    c + lim
+   saturate_low_stage4     -(c + lim)
+   ======================  ==========
+
+The limit stage forms dg - c and dg + c in parallel with four compares of dg
+against these registers, and loads limited_stage5 with one of five values:
+
+.. table:: Limit stage select of rev B1
+
+   ============================  ==============
+   Gained detail dg              limited_stage5
+   ============================  ==============
+   above c + lim                 lim
+   above c, up to c + lim        dg - c
+   below -(c + lim)              -lim
+   below -c, down to -(c + lim)  dg + c
+   from -c to c                  0
+   ============================  ==============
+
+dg - c and dg + c are selected only between the coring and saturation
+thresholds, where 18 bits hold them. The select gives the formula of section
+4.5, DETAIL_LIMIT 0 and CORING above DETAIL_LIMIT included, and the model test
+CoringTest checks it at every threshold edge (Verification, section 6.1).
 
 7 Input and output flow control
 ===============================
@@ -392,6 +453,27 @@ acknowledge. The holding register is stable whenever the acknowledge is high.
 
 Values written during a frame apply from the next frame of that stream. A write
 in the same pclk cycle as the copy is not in the copy.
+
+The holding and shadow registers carry both banks as one vector. Each bank
+holds, from its bit 0, EPSILON (24 bits), DETAIL_GAIN (8), DETAIL_LIMIT (12),
+PLATEAU (24), STRIP_WIDTH (9), STRIP_HEIGHT (13) and STRIP_COUNT (7), which is
+97 bits.
+
+.. table:: Register copy layout
+
+   ========  ========================  ===============
+   Bits      Content                   Revisions
+   ========  ========================  ===============
+   96:0      bank 0 (visible)          A, B, C and B1
+   193:97    bank 1 (thermal)          A, B, C and B1
+   205:194   CORING of bank 0          B1
+   217:206   CORING of bank 1          B1
+   ========  ========================  ===============
+
+Rev B1 appends the two CORING fields above bit 193 rather than widening each
+bank, so every bit of rev B's copy keeps its place and every existing holding
+and shadow register keeps its name and next state. CORING travels in the copy
+like every other field.
 
 9 Resets and crossings
 ======================
@@ -482,7 +564,8 @@ The second box sum's outputs are named ``bs2_*`` and the tone unit's inputs
 ``out_pixel`` (12 LANES bits), 6 advancing cycles after its inputs. The tone
 unit also has ``gain_visible`` (8), ``limit_visible`` (12), ``plateau_visible``
 (24), the same three for thermal, and outputs ``tone_busy`` and ``tone_ready``
-(initial clear and load finished since reset).
+(initial clear and load finished since reset). In rev B1 it also has
+``coring_visible`` and ``coring_thermal`` (12 each) from the shadow banks.
 
 .. table:: Output unit (dde_outpack), parameter LANES
 
@@ -507,9 +590,9 @@ unit also has ``gain_visible`` (8), ``limit_visible`` (12), ``plateau_visible``
    copy_request          in     1            from the front end
    copy_done             out    1            one-cycle pulse: shadow banks loaded
    eps_*, gain_*,        out    --           shadow banks, _visible and _thermal, field
-   limit_*, plateau_*,                       widths as in the Interface register tables
-   width_*, height_*,
-   count_*
+   limit_*, plateau_*,                       widths as in the Interface register tables,
+   width_*, height_*,                        coring_* in rev B1 only
+   count_*, coring_*
    frame_done            in     1            core event pulse
    stream_error          in     1            core event pulse
    core_busy             in     1            STATUS.BUSY source
@@ -542,8 +625,8 @@ unit also has ``gain_visible`` (8), ``limit_visible`` (12), ``plateau_visible``
    Clock       func                                  shift       Uncertainty (setup,
                                                                  hold)
    ==========  ====================================  ==========  =====================
-   core_clk    1.0416 ns (rev A), 1.000 ns (rev B),   10 ns       30 ps, 8 ps
-               0.9091 ns (rev C)
+   core_clk    1.0416 ns (rev A), 1.000 ns (rev B,    10 ns       30 ps, 8 ps
+               rev B1), 0.9091 ns (rev C)
    apb_pclk    10 ns                                 10 ns       30 ps, 8 ps
    ==========  ====================================  ==========  =====================
 
@@ -570,6 +653,56 @@ Rev C is reached by ECO rounds on rev B's routed database. They only size,
 swap Vt, buffer and move cells, leave the macros, pins, clock tree, supply
 grid and function as built, and change or add at most 3% of the instances a
 round and at most 2,072 instances (3% of rev A's) over all rounds.
+
+Rev B1 runs core_clk at 1.000 ns with every other target of rev B unchanged.
+Its RTL, model, case generator and testbench changes are the patches
+eco/revb1_rtl.patch, eco/revb1_model.patch and eco/revb1_tb.patch, which make
+applies to a copy in rev B1's build folder (``make rev_b1_source``), so the
+frozen files stay as they are. The patched RTL, synthesized with rev A's
+synthesis script, is rev B1's reference netlist for equivalence.
+
+The patch works on rev B's routed database. The fan-in cones of every register
+whose next state changed are copied from the reference netlist, their old
+cells are removed, and the new cells are placed in free sites next to the
+logic they join. Base cells keep their places, and only cells left without a
+load are removed. New registers are scan flops of their own domain, stitched
+into the nearest chain of that domain, and join the existing clock net of the
+register group that the RTL puts them in at its nearest leaf, so no clock
+buffer or gate is added or moved. Only the nets whose pins changed are routed
+again (eco/incremental.tcl). Timing rounds of the rev C kind may follow the
+patch, and the patch and its rounds together change, add or remove at most
+2,072 instances. Base-cell placement is not a frozen item of rev B1's
+sign-off configuration, because a cell that a timing round resizes moves in
+legalization. The ECO check counts moved base cells instead, and the patch
+itself must move none. Macros, pins, the outline, the supply grid and the
+clock tree, apart from the new registers' clock pins, stay as rev B built
+them.
+
+The registers of the patch were found by eco/revb1_cones.py
+(``make rev_b1_cones``), which compares the reference netlist with rev B's
+routed netlist on random patterns and compares again, on 2^20 patterns, every
+register whose cone reaches a new register.
+
+.. table:: Registers of the rev B1 patch (run revb1-0)
+
+   ===============================================  =====  ===================
+   Registers                                        Count  Clock
+   ===============================================  =====  ===================
+   next state changed
+   u_regs.prdata[11:0]                              12     apb_pclk
+   u_regs.pslverr                                   1      apb_pclk
+   u_tone.lanes[0..1].detail.limited_stage5[17:0]   36     tone pipeline gate
+   added
+   u_regs.bank0.coring[11:0], bank1.coring[11:0]    24     apb_pclk
+   u_regs.copy.holding[217:194]                     24     holding gate
+   u_regs.copy.shadow[217:194]                      24     shadow gate
+   threshold registers of section 6.5               51     tone pipeline gate
+   ===============================================  =====  ===================
+
+No existing holding or shadow register is among the 49 changed ones. The four
+thresholds hold 72 bits, of which synthesis drops the bits that are always 0
+and merges bit 4 of c with bit 4 of -c and bit 4 of c + lim with bit 4 of
+-(c + lim), leaving 51 registers.
 
 12 Floorplan
 ============
@@ -909,7 +1042,8 @@ The remaining margins are given below.
    ===================================  ================================  ===================================
    placed setup WNS at 1.000 ns         -50 ps or better                  +99.5 ps, no endpoint below 0
                                                                           (run place-2)
-   latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4)
+   latency at LANES = 2                 44 cycles                         42 cycles, fixed (section 6.4),
+                                                                          also in rev B1's bench
    SLVT cells                           25% of standard cells             0.07%, 48 cells (run final-8); rev
                                                                           C 0.15%, 103 cells (run revc-2)
    rev B ECO, changed or added          3% of instances, 2,072 of         0 (run revb-2)

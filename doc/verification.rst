@@ -18,6 +18,8 @@ values after reset, the second supported lane count, and the floorplan and
 scan targets of the placed database. Every other check (netlist simulation,
 coverage, mutants, equivalence, crossings, timing, layout, IR drop, DRC and
 LVS) is made by the installed sign-off command and is not repeated here.
+Rev B1 is verified with patched copies of the model, cases and testbench
+(section 6).
 
 2 Reference model and cases
 ===========================
@@ -130,6 +132,8 @@ Design Review that it covers.
                                     until FRAME_COUNT reads 1,030
    ==================  ===========  ==============================================================  ============
 
+The copy-handshake sweeps of runs core_reset and both_resets do not reach the
+cycles after the frame start offer in the released testbench (section 7).
 The apb_pready check of every run also covers R3. The workload run prints
 ``FIGURE mpix_s`` and ``FIGURE latency_cycles``, which the sign-off
 configuration holds to at least 1,920 Mpixel/s and at most 44 cycles. The
@@ -373,7 +377,173 @@ repository:
                                     folder with an edited, a missing and an extra file
    ===============================  ===========================================================
 
-6 Not yet verified
+6 Rev B1
+========
+
+Rev B1 is verified with the released model, case generator and testbench as
+changed by eco/revb1_model.patch and eco/revb1_tb.patch. ``make rev_b1_source``
+applies these and the RTL patch to a copy in rev B1's build folder and
+generates the cases there, so the released files stay as they are and rev A, B
+and C keep the verification of sections 2 to 5. Rev B1's sign-off
+configuration points the bench, coverage, mutants and RTL checks at the
+patched copy and equivalence at its reference netlist (Specification,
+section 11).
+
+6.1 Model and cases
+-------------------
+
+The patched model takes a CORING field with each frame's settings and applies
+the rev B1 arithmetic of the Specification, section 4.5, so settings.hex gains
+a ninth word a frame. The model test class CoringTest in model/test_model.py
+holds the limit stage as built, with its 18-bit registered thresholds and
+five-way select (Specification, section 6.5), to the formula.
+
+.. table:: Model tests of rev B1 (class CoringTest)
+
+   ============================  ========================================================================
+   Test                          Check
+   ============================  ========================================================================
+   test_select_at_every_edge     the limit stage as built against the formula at dg from c - 1 to c + 2
+                                 and from c + lim - 1 to c + lim + 2, their negatives, 0, 1, -1 and both
+                                 extremes of dg, for CORING 0, 1, 2, 3, 0x5A5, 0x800 and 4095 against
+                                 DETAIL_LIMIT 0, 1, 2, 3, 0x100, 0x5A0 and 4095
+   test_select_random            the same on 50,000 random values of dg, CORING and DETAIL_LIMIT
+   test_coring_shape             no step at the thresholds and the sign kept, for CORING 1, 0x5A5 and
+                                 4095
+   test_coring_zero_gives_rev_b  20,000 random pixels at CORING 0 against rev B's output
+   test_coring_by_hand           five outputs worked by hand, one of them at the largest settings
+   test_coring_leaves_curve      a frame at CORING 0x20 changes the output but not the base, histogram or
+                                 curves
+   ============================  ========================================================================
+
+The generator adds three cases, listed below. Every released case is generated
+at CORING 0, and its input, output and lengths files come out identical to the
+released ones.
+
+.. table:: Cases of rev B1
+
+   ================  ======  ==============================================================================
+   Case              Frames  Content
+   ================  ======  ==============================================================================
+   coring            5       threshold edges at CORING 2 and DETAIL_LIMIT 3, CORING 2 above DETAIL_LIMIT 1,
+                             CORING 1, CORING 0x5A5 and CORING 0xFFF with DETAIL_LIMIT 0xFFF
+   coring_streams    6       visible and thermal frames in turn, with CORING 0, 8, 0x30, 0, 0xB and 3
+   coring_reset      2       one image at the reset settings, then with CORING 0xFFF
+   ================  ======  ==============================================================================
+
+The generator refuses a coring case that cannot show a fault. Frames 0 and 1
+of coring have a pixel at every threshold edge whose output moves when its
+limited detail moves by one, every bit of CORING changes an output of coring
+when it is flipped, and every frame of coring_streams and the first two output
+rows of each frame of coring_reset change when the frame takes the CORING of
+another frame of its case.
+
+6.2 Testbench
+-------------
+
+The patched testbench keeps the twelve runs of section 3 and the checks of
+every run, and adds the stimulus below. It reads its cases from the folder
+given by ``+cases=PATH``, so that rev B1's runs read the copy's cases.
+
+.. table:: Rev B1 additions to the testbench runs
+
+   ====================  ==================================================================  ============
+   Run                   Stimulus and checks added in rev B1                                 Findings
+   ====================  ==================================================================  ============
+   streams               coring_streams with a random source and a stalling sink, failing    E4
+                         when no output beat of those frames was stalled
+   registers             CORING reset value, write patterns, byte strobes, read-back and     Interface,
+                         bank independence, 0x11C and 0x21C mapped, ID 0x0DDE0101, and the   section 2
+                         coring case on each stream's bank
+   midframe              the running stream's next CORING written during a frame of          R3
+                         coring_streams, used from the next frame of that stream and not
+                         before
+   core_reset            the copy-handshake sweep timed from the wait on s_axis_tvalid       R6, R7
+                         (section 7)
+   apb_reset             CORING back to 0 after an APB reset in mid-copy, and a sweep of     R3, R7
+                         APB resets across the copy on coring_reset (47 points), each frame
+                         matching either the written or the reset CORING and never a
+                         mixture
+   both_resets           random CORING written before the resets and read back as 0, and     R6, R7
+                         the copy-handshake sweep timed from the wait on s_axis_tvalid
+                         (section 7)
+   ====================  ==================================================================  ============
+
+The design and bench checks of signoff run on rev B1's configuration passed on
+the patched copy, with 16 of 16 bench items, FIGURE mpix_s 1920.1 at the
+bench's period of 1.0416 ns and a latency of 42 cycles.
+
+6.3 Tests of rev B1
+-------------------
+
+Each test that rev B1's specification and review call for is made by the run
+or model test below.
+
+.. table:: Tests of rev B1
+
+   ============================================  ========================================================
+   Required test                                 Run or model test
+   ============================================  ========================================================
+   limit stage as built at every edge (E1)       model tests test_select_at_every_edge and
+                                                 test_select_random
+   routed timing of the limit stage (E1)         timing of the patched database at SS, run revb1-1
+   no copy register changed (E2)                 cone list of eco/revb1_cones.py, run revb1-0
+   no base cell moved by the patch (E3)          scripts/check_eco.tcl (make check-eco-rev-b1)
+   thresholds follow the slot's stream (E4)      run streams with coring_streams and a stalling sink
+   equivalence with the reference netlist (E4)   equivalence check of signoff run
+   CORING 0 gives rev B's output                 test_coring_zero_gives_rev_b, the released cases
+                                                 regenerated unchanged, all twelve runs
+   coring edges and extremes in the RTL          run registers, coring case on both streams
+   CORING register, strobes, ID, addresses       run registers
+   CORING from the next frame of its stream      run midframe
+   CORING reset, copy never mixed                runs apb_reset and both_resets
+   latency and throughput                        run workload
+   ============================================  ========================================================
+
+6.4 Mutants and own scripts
+---------------------------
+
+The mutant check of signoff run on rev B1's configuration draws its mutants
+from the patched RTL and runs them against the patched testbench. It runs in
+``make signoff``. Run on the patched copy of commit 6faf9a6 (``signoff run
+signoff/tamworth_dde_revb1.toml --only coverage,mutants``), coverage passed
+and the bench caught 30 of 30 mutants of the default draw and 20 of 20 of the
+control draw, with three more of the control draw proved equivalent and
+replaced. None of the drawn mutants lies in the coring logic, and no other draw
+(``--seed``) has been run on it.
+
+The cone finder, eco/revb1_cones.py, also checks rev B1's final netlist
+against the reference netlist (``--check``) in ``make check-eco-rev-b1``. Run
+with rev B's routed netlist as the base, it fails as it must, with 49
+registers changed and 123 new (run revb1-0). The own scripts below cover rev B1, and those marked signoff
+run on rev B1's final netlist and database in ``make signoff``.
+
+.. table:: Own scripts of rev B1
+
+   ==================================  ========  ==========================================================
+   Script                              Run by    Checks
+   ==================================  ========  ==========================================================
+   make ci-rev-b1                      CI        signoff run of rev B1's configuration, design and bench
+                                                 groups, on the patched copy
+   tests/scan/run.sh                   signoff   shift simulation through every chain of rev B1's final
+                                                 netlist, against its own chain report
+   tests/xcheck/run.sh                 signoff   four-state run of section 5 on the patched RTL (RTL_DIR)
+   tests/lanes/run.sh                  signoff   LANES = 2 and 4 on the patched RTL (RTL_DIR), with rev B's
+                                                 workload case at CORING 0
+   scripts/check_targets.tcl           signoff   rev A's floorplan and rev B1's final database against the
+                                                 targets of section 5, with rev B1's sign-off configuration
+   scripts/check_eco.tcl               signoff   make check-eco-rev-b1: the patch and each round against 3%
+                                                 of their start and all against 3% of rev A's instances,
+                                                 moved base cells (none in the patch), nets rerouted, added
+                                                 registers by clock group and scan chain, macros, pins and
+                                                 supply unchanged, clock connections unchanged but for the
+                                                 clock pins of added registers, then
+                                                 scripts/check_final.tcl
+   eco/revb1_cones.py                  signoff   make rev_b1_cones, ahead of the patch: the registers whose
+                                                 next state changed and the new registers
+   ==================================  ========  ==========================================================
+
+7 Not yet verified
 ==================
 
 The following is not verified yet.
@@ -397,6 +567,17 @@ The following is not verified yet.
 * The reset ports' bound to their synchronizers (set_max_delay) has no
   Liberty arc. In func the model writer turns it into a setup arc, which the
   chip must not take in place of the hand-off SDC's bound.
+* The copy-handshake sweeps of runs core_reset and both_resets in the
+  released testbench read offer_time in the same time step in which another
+  process writes it. Every sweep point's reset therefore landed at the frame
+  start offer, and a reset in each later cycle of the copy handshake was never
+  applied to rev A, B or C. The released testbench is frozen and keeps this
+  weakness. Rev B1's testbench times the sweeps from its own wait on
+  s_axis_tvalid, which removes the race, so rev B1's runs core_reset and
+  both_resets place their resets across the handshake. Rev B1's copy logic
+  differs from rev B's only in its width.
+* tests/lanes runs rev B1 at LANES = 4 on the workload case at CORING 0 only,
+  so coring is not simulated at LANES = 4.
 * Rev C's round traded hold cells down to 10 ps of hold slack at FF. The
   histogram write data then leaves its last hold cell with up to 210 ps of
   slew at SS, inside the 320 ps limit but above the slews of rev A.

@@ -102,12 +102,17 @@ proc clear_pin_access {} {
 # held net in a router marker after one is freed and routed again with
 # the changed nets, as is a net whose pin has no access point left
 # (DRT-1231). Each freed net is returned with its reason, for the report.
-proc route_free_nets {drc_file log_file} {
+proc route_free_nets {drc_file log_file {free {}}} {
     set store [odb::dbBlock_create [block] held_wires]
     set held  {}
     set freed {}
     foreach net [[block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[$net getName] in $free} {
+            odb::dbWire_destroy [$net getWire]
+            lappend freed [list [$net getName] "named to be freed ahead of routing"]
             continue
         }
         set copy [odb::dbNet_create $store "held_[dict size $held]"]
@@ -120,7 +125,7 @@ proc route_free_nets {drc_file log_file} {
         clear_pin_access
         grt::clear_route_guides
         global_route -congestion_iterations 30
-        set iterations [expr {$attempt < 4 ? 6 : $::route_iterations}]
+        set iterations $::route_iterations
         utl::teeFileBegin $log_file
         set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations \
             -verbose 1} message]

@@ -64,6 +64,11 @@ something follow the table, one file each.
    release-a2  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    385cb4d
    release-b2  sign-off    1000    +5.5      0         +7.6      0         0     9903.5    385cb4d
    release-c   sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    385cb4d
+   revb1-0     survey      1000    +5.5      0         +7.6      --        --    9903.5    6faf9a6
+   revb1-1a    routing     1000    --        --        --        --        0     9903.5    6faf9a6
+   revb1-1b    ECO patch   1000    +66.9     0         -23.4     --        213   10046.9   6faf9a6
+   revb1-1c    ECO patch   1000    +66.9     0         -23.4     --        939   10046.9   6faf9a6
+   revb1-1d    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   374326b
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -96,4 +101,8 @@ Records:
 * final-8, full-8, revb-2, revc-2, release-a2, release-b2 and release-c:
   ``make signoff`` of the three revisions from a clean checkout and the
   release runs of release 1.1 (final-8.rst)
+* revb1-0: rev B1's changed and new registers and their cones against rev
+  B's routed netlist (revb1-0.rst)
+* revb1-1a to revb1-1d: rev B1's patch placed on rev B's database, and the
+  routing of changed nets with every other wire held (revb1-1.rst)
 * the RTL freeze of rev A (freeze.rst)

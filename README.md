@@ -24,8 +24,14 @@ revb-2) and `tamworth_dde_revc` (run revc-2), and every own check passed.
 release-a2, release-b2 and release-c). The figures below come from those
 runs. Later commits change documents, records and comments only.
 
-The RTL is frozen: rtl/ as of commit 27ccf6f (runs/freeze.rst). signoff/pending
-holds no row.
+Rev B1, the B stepping with detail coring, is being made as a functional ECO
+on rev B's routed database for release 1.2. It is not signed off: its patch
+is placed but not yet routed clean (section "Rev B1"), and rev A, rev B and
+rev C stay as released in 1.1.
+
+The RTL is frozen: rtl/ as of commit 27ccf6f (runs/freeze.rst). Rev B1's
+changes to the RTL, model, case generator and bench are patches in eco/ that
+make applies to a copy. signoff/pending lists rev B1's open items.
 
 ## Targets and results
 
@@ -65,6 +71,31 @@ cells back to 10 ps of hold slack at FF (runs revc-0 and revc-1). A later
 rebuild of the block should balance the SRAM branch at both corners
 (Integration Notes, section 7.3).
 
+## Rev B1
+
+Rev B1 adds a CORING register to each bank (0x11C visible, 0x21C thermal)
+that takes a programmable threshold off the gained detail, and reads ID
+0x0DDE0101 (Specification, sections 4.5, 6.5 and 8). Its figures so far are
+given below.
+
+| Item | Target | Rev B1 |
+|---|---|---|
+| Bench on the patched copy | BENCH PASS, 2 pixels a cycle, latency fixed, 44 cycles at most | 16 of 16 items, 1,920.1 Mpixel/s at 1.0416 ns (2,000.0 at 1.000 ns), 42 cycles (signoff --only design,bench, commit 6faf9a6) |
+| Coverage and mutants on the patched RTL | 90% lines and branches; 26 of 30 and 14 of 20 caught | passed; 30 of 30 and 20 of 20 caught (signoff --only coverage,mutants, commit 6faf9a6) |
+| Registers changed and added | no copy register among the changed | 49 changed (read data, PSLVERR, limit stage), 123 added (run revb1-0) |
+| Instances | 2,072 over the patch and its rounds | 1,249 cells copied and 123 registers added, estimate before removals (run revb1-0) |
+| Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +240.4 ps with the patch placed, global-route estimates (run revb1-1b) |
+| Hold at FF after placement | 0 ps or better | -23.4 ps on global-route estimates, so a hold round follows (run revb1-1b) |
+| Nets rerouted | only nets whose pins changed | 1,811 nets with changed pins; not routed clean yet (runs revb1-1b to revb1-1d) |
+| Sign-off | SIGNOFF PASS | not run: no routed database |
+
+Rev C's round rerouted every signal net but the clock's (69,542 nets in run
+revc-1; the sign-off's nets_rerouted figure 50,112 in the release check of
+release 1.1). Rev C stays as released. Patches and rounds from rev B1 on route
+only the changed nets and hold every other wire (eco/incremental.tcl): on
+150 nets of rev B's database this took 157 s and changed no other net, where
+a plain detailed route took 1,605 s and moved 54 other nets (run revb1-1a).
+
 ## What is closed and what is open
 
 Closed in release 1.1: rev C at 1.1 GHz in one ECO round (runs revc-0 and
@@ -92,8 +123,9 @@ the workload case.
   Icarus run (tests/xcheck), the latency and data check at LANES 2 and 4
   (tests/lanes), the flow through global placement with its constraint and
   supply checks, the scan shift simulation through all 16 chains of the
-  globally placed netlist (tests/scan), `signoff run --early`, and the
-  floorplan and scan target check (scripts/check_targets.tcl).
+  globally placed netlist (tests/scan), `signoff run --early`, the
+  floorplan and scan target check (scripts/check_targets.tcl), and rev B1's
+  patched copy with `signoff run --only design,bench` of its configuration.
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
@@ -104,14 +136,18 @@ the workload case.
   (scripts/check_final.tcl); then for rev B and for rev C the ECO rounds,
   the whole `signoff run`, the timing at the revision's period and the ECO
   check (scripts/check_eco.tcl); and the hand-off views of all three
-  revisions with their model comparison.
+  revisions with their model comparison. make signoff now runs these as
+  steps side by side and adds rev B1's patch, sign-off run, ECO check, cone
+  check of its final netlist, scan, four-state, lane and target checks and
+  hand-off. Release 1.1's figures come from the earlier, sequential form of
+  the target.
 
 The project needs the machine's `signoff` command, the sign-off.
 
 ## Building
 
 The flow needs `signoff`, OpenROAD, OpenSTA, Yosys with read_slang,
-Verilator, Icarus Verilog, KLayout, jq, Python 3.11 with numpy, and the ASAP7
+Verilator, Icarus Verilog, KLayout, jq, patch, Python 3.11 with numpy, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | Does |
@@ -123,8 +159,11 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make rev_b` | rev B's ECO round on rev A's routed database and rev B's views in build/tamworth_dde_revb |
 | `make rev_c_survey` | rev B's failing endpoints at 909.1 ps by class, before rev C's rounds |
 | `make rev_c` | the survey, rev C's ECO round on rev B's routed database and rev C's views in build/tamworth_dde_revc |
-| `make handoff` | the hand-off views of the three revisions (GDS, database, LEF, max and min Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, timing reports, IR report, model comparison) |
-| `make signoff` | everything above and the three sign-off runs; every step runs, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
+| `make handoff` | the hand-off views of the four revisions (GDS, database, LEF, max and min Liberty at SS, TT and FF, netlists, SPEF, SDC per mode, timing reports, IR report, model comparison) |
+| `make rev_b1_source` | rev B1's patched copy of the RTL, model, bench and cases in build/tamworth_dde_revb1/src |
+| `make rev_b1_cones` | rev B1's reference netlist and its changed registers and cones against rev B (eco/revb1_cones.py) |
+| `make rev_b1` | rev B1's patch on rev B's routed database, its rounds and views |
+| `make signoff` | everything above and the sign-off runs of the four revisions, as steps side by side (`SIGNOFF_JOBS`, 4 by default); every step runs, its log goes to build/steps, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt
@@ -141,6 +180,6 @@ from the committed files.
 | tb/ | the self-checking top-level testbench |
 | tests/ | generated cases and the project's own checks |
 | flow/ | constraints, Yosys and OpenROAD scripts, hand-off scripts |
-| eco/ | the ECO rounds of rev B and rev C, their shared queries, the survey and the final views |
+| eco/ | the ECO rounds of rev B and rev C, their shared queries, the survey and the final views; rev B1's patches, cone finder, database patch and routing of changed nets |
 | signoff/ | the locked limits and the sign-off configuration of each revision |
 | runs/ | the run table and the records of the runs that decided something |
