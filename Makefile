@@ -27,6 +27,10 @@ export BUILD_DIR  := $(BUILD)
 export YOSYS_MAX_THREADS := $(THREADS)
 
 OPENROAD       := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Detailed routes of ECO rounds take up to 26 GB each, so make signoff's
+# side-by-side steps run them one at a time
+ROUTE_LOCK     := build/route.lock
 TIMED           = /usr/bin/time -f "%e s, %M kB" -o $(LOGS)/$(basename $(@F)).time
 LIBRARY        := flow/lib/platform.tcl flow/lib/openroad.tcl flow/$(DESIGN)/setup.tcl
 

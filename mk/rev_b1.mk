@@ -75,7 +75,7 @@ $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 $(REV_B1_BUILD)/revb1_patch.odb: $(REV_B1_STAMPS)/revb1_patch
 	@mkdir -p $(REV_B1_LOGS)
 	$(REV_B1_RUN) ECO_START=$(REV_B_BUILD)/6_final ECO_EDITS=$(REV_B1_BUILD)/revb1_edits.txt \
-	    ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt \
+	    ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt flock $(ROUTE_LOCK) \
 	    $(REV_B1_TIMED) $(OPENROAD) eco/revb1_patch.tcl 2>&1 | tee $(REV_B1_LOGS)/revb1_patch.log > /dev/null
 
 # Round 1 reads the patch's database and parasitics
@@ -84,7 +84,7 @@ $(REV_B1_STAMPS)/revb1_round_1: $(REV_B1_BUILD)/revb1_patch.odb FORCE
 
 $(REV_B1_BUILD)/revb1_round_1.odb: $(REV_B1_STAMPS)/revb1_round_1
 	@mkdir -p $(REV_B1_LOGS)
-	$(REV_B1_RUN) ECO_START=$(REV_B1_BUILD)/revb1_patch \
+	$(REV_B1_RUN) ECO_START=$(REV_B1_BUILD)/revb1_patch flock $(ROUTE_LOCK) \
 	    $(REV_B1_TIMED) $(OPENROAD) eco/revb1_round_1.tcl 2>&1 | tee $(REV_B1_LOGS)/revb1_round_1.log > /dev/null
 
 # ==============================================================

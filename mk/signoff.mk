@@ -10,7 +10,7 @@
 # step failed or could not run. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv.
 SIGNOFF_ARGS   ?=
-SIGNOFF_JOBS   ?= 4
+SIGNOFF_JOBS   ?= 3
 STEPS          := build/steps
 
 .PHONY: signoff signoff-steps

@@ -2,9 +2,9 @@
 .. revb1-0.rst : rev B1's cones against rev B, before the patch
 .. ==============================================================
 
-===================================================
+====================================================
 Run revb1-0: registers and cones of the coring patch
-===================================================
+====================================================
 
 Rev B1 adds detail coring to rev B as a functional ECO on rev B's routed
 database. Run revb1-0 is the step that precedes the patch (``make

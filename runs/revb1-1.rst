@@ -2,9 +2,9 @@
 .. revb1-1.rst : rev B1 patch on rev B's database, routing trials
 .. ==============================================================
 
-==========================================================
-Runs revb1-1a to revb1-1d: the coring patch and its routing
-==========================================================
+===========================================================
+Runs revb1-1a to revb1-1e: the coring patch and its routing
+===========================================================
 
 Rev B1's patch (eco/revb1_patch.tcl) reads rev B's routed database with its
 extracted parasitics at both corners and the functional constraints at
@@ -91,7 +91,10 @@ freeing the blocking nets were tried:
   freed nets guides that miss their pins, also with the guides cleared
   first.
 * Freeing the 242 nets named in run revb1-1b's markers ahead of a single
-  route (run revb1-1e) is the next trial.
+  route (run revb1-1e, ECO_FREE_NETS) was ended by the machine's
+  out-of-memory killer during the first iteration (1,378 markers at 70%),
+  while a make signoff in another build shared the machine. It gave no
+  result.
 
 4 What follows
 ==============

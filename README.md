@@ -22,7 +22,9 @@ SIGNOFF PASS for `tamworth_dde` (run full-8), `tamworth_dde_revb` (run
 revb-2) and `tamworth_dde_revc` (run revc-2), and every own check passed.
 `signoff run --release` then passed on all three configurations (runs
 release-a2, release-b2 and release-c). The figures below come from those
-runs. Later commits change documents, records and comments only.
+runs. Later commits add rev B1, run make signoff's steps side by side, and
+extend scripts/check_eco.tcl and tests/lanes/run.sh. They leave the flow and
+ECO scripts of rev A, rev B and rev C as they were.
 
 Rev B1, the B stepping with detail coring, is being made as a functional ECO
 on rev B's routed database for release 1.2. It is not signed off: its patch
@@ -114,6 +116,12 @@ their synchronizers has no Liberty arc and comes from the hand-off SDC; the
 SRAM branch of the clock tree is balanced at SS alone; LANES = 4 has only run
 the workload case.
 
+Open for release 1.2 (signoff/pending): rev B1's patch is placed but its
+changed nets are not yet routed clean with every other wire held, its hold
+round has not run, and rev B1 has no sign-off. The mutant draws on the
+patched RTL hit no coring logic. make signoff in its new form has not yet
+run on all four revisions from one clean checkout.
+
 ## What is checked
 
 * `make ci` on every landing (7.4 minutes for .ci/run on a clean clone of
@@ -163,7 +171,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make rev_b1_source` | rev B1's patched copy of the RTL, model, bench and cases in build/tamworth_dde_revb1/src |
 | `make rev_b1_cones` | rev B1's reference netlist and its changed registers and cones against rev B (eco/revb1_cones.py) |
 | `make rev_b1` | rev B1's patch on rev B's routed database, its rounds and views |
-| `make signoff` | everything above and the sign-off runs of the four revisions, as steps side by side (`SIGNOFF_JOBS`, 4 by default); every step runs, its log goes to build/steps, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
+| `make signoff` | everything above and the sign-off runs of the four revisions, as steps side by side (`SIGNOFF_JOBS`, 3 by default; the detailed routes of ECO rounds take a lock and run one at a time); every step runs, its log goes to build/steps, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt
