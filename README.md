@@ -134,6 +134,9 @@ run on all four revisions from one clean checkout.
   globally placed netlist (tests/scan), `signoff run --early`, the
   floorplan and scan target check (scripts/check_targets.tcl), and rev B1's
   patched copy with `signoff run --only design,bench` of its configuration.
+  With rev B1 added, .ci/run passed on a clean clone of commit 0d45e28 in 38
+  minutes at eight threads while a make signoff and a routing trial shared
+  the 15-core machine.
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
@@ -148,7 +151,11 @@ run on all four revisions from one clean checkout.
   steps side by side and adds rev B1's patch, sign-off run, ECO check, cone
   check of its final netlist, scan, four-state, lane and target checks and
   hand-off. Release 1.1's figures come from the earlier, sequential form of
-  the target.
+  the target. The new form, run on a clean clone of commit 6faf9a6 without
+  rev B1's steps, gave `SIGNOFF PASS tamworth_dde: 29 passed` with rev A's
+  released figures (setup +47.1 ps at SS, hold +7.6 ps at FF, 145.3 mW) and
+  passed the four-state run, the lane check, the scan shift simulation, the
+  target check, the SLVT share and rev B's ECO check.
 
 The project needs the machine's `signoff` command, the sign-off.
 
