@@ -543,6 +543,11 @@ run on rev B1's final netlist and database in ``make signoff``.
                                                  next state changed and the new registers
    ==================================  ========  ==========================================================
 
+Of these, only make ci-rev-b1 and the cone finder have run. Rev B1's patch is
+placed but not routed clean (run revb1-1, signoff/pending), so the scripts
+that read its final netlist or database have not run, and the four-state run
+and the lane check on the patched RTL have not run either.
+
 7 Not yet verified
 ==================
 
