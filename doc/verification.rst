@@ -543,10 +543,12 @@ run on rev B1's final netlist and database in ``make signoff``.
                                                  next state changed and the new registers
    ==================================  ========  ==========================================================
 
-Of these, only make ci-rev-b1 and the cone finder have run. Rev B1's patch is
-placed but not routed clean (run revb1-1, signoff/pending), so the scripts
-that read its final netlist or database have not run, and the four-state run
-and the lane check on the patched RTL have not run either.
+Of these, make ci-rev-b1, the cone finder, the four-state run and the lane
+check have run on commit 011aa24's patched copy: the four-state run passed,
+and the lane check passed with latency 42 at LANES = 2 and 39 at LANES = 4
+once told rev B1's ID (+id=0DDE0101), which it failed without. Rev B1's
+patch is placed but not routed clean (run revb1-1, signoff/pending), so the
+scripts that read its final netlist or database have not run.
 
 7 Not yet verified
 ==================

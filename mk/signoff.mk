@@ -130,7 +130,7 @@ $(STEPS)/xcheck-b1.status: $(REV_B1_SOURCE)/design.json $(KIT_CELLS_OUT)
 	$(call step,RTL_DIR=$(REV_B1_SOURCE)/rtl XCHECK_BUILD=build/xcheck_revb1 bash tests/xcheck/run.sh)
 
 $(STEPS)/lanes-b1.status: $(REV_B1_SOURCE)/design.json $(KIT_CELLS_OUT)
-	$(call step,RTL_DIR=$(REV_B1_SOURCE)/rtl LANES_BUILD=build/lanes_revb1 bash tests/lanes/run.sh)
+	$(call step,RTL_DIR=$(REV_B1_SOURCE)/rtl LANES_BUILD=build/lanes_revb1 bash tests/lanes/run.sh +id=0DDE0101)
 
 $(STEPS)/targets-b1.status: $(BUILD)/2_floorplan.odb $(REV_B1_BUILD)/6_final.odb
 	$(call step,FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(REV_B1_BUILD)/6_final.odb \

@@ -27,7 +27,7 @@ module lanes_tb #(
   localparam logic [11:0] REG_CTRL        = 12'h004;
   localparam logic [11:0] REG_STATUS      = 12'h008;
   localparam logic [11:0] REG_FRAME_COUNT = 12'h014;
-  localparam logic [31:0] ID_VALUE        = 32'h0DDE_0100;
+  localparam logic [31:0] ID_DEFAULT      = 32'h0DDE_0100;
 
   // ==============================================================
   // Clocks
@@ -119,6 +119,7 @@ module lanes_tb #(
   endfunction
 
   int latency_expected = (LANES == 4) ? 39 : 42;
+  logic [31:0] id_expected;
   int latency_min      = 1 << 30;
   int latency_max      = -1;
   int latency_count    = 0;
@@ -450,6 +451,9 @@ module lanes_tb #(
 
     void'($value$plusargs("case=%s", case_dir));
     void'($value$plusargs("latency=%d", latency_expected));
+    // Rev B1's patched RTL reads its own ID
+    id_expected = ID_DEFAULT;
+    void'($value$plusargs("id=%h", id_expected));
     for (int i = 0; i < MAX_BEATS; i++)
       accept_cycle[i] = -1;
     load_case();
@@ -464,7 +468,7 @@ module lanes_tb #(
       @(posedge apb_pclk);
 
     apb_read(REG_ID, data);
-    if (data !== ID_VALUE)
+    if (data !== id_expected)
       fail($sformatf("ID reads 0x%08h", data));
     do
       apb_read(REG_STATUS, data);

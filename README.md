@@ -155,7 +155,8 @@ run on all four revisions from one clean checkout.
   rev B1's steps, gave `SIGNOFF PASS tamworth_dde: 29 passed` with rev A's
   released figures (setup +47.1 ps at SS, hold +7.6 ps at FF, 145.3 mW) and
   passed the four-state run, the lane check, the scan shift simulation, the
-  target check, the SLVT share and rev B's ECO check.
+  target check, the SLVT share and rev B's ECO check, and gave
+  `SIGNOFF PASS tamworth_dde_revb: 30 passed`.
 
 The project needs the machine's `signoff` command, the sign-off.
 
