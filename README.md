@@ -134,9 +134,9 @@ run on all four revisions from one clean checkout.
   globally placed netlist (tests/scan), `signoff run --early`, the
   floorplan and scan target check (scripts/check_targets.tcl), and rev B1's
   patched copy with `signoff run --only design,bench` of its configuration.
-  With rev B1 added, .ci/run passed on a clean clone of commit 0d45e28 in 38
-  minutes at eight threads while a make signoff and a routing trial shared
-  the 15-core machine.
+  With rev B1 added, .ci/run passed on clean clones of commits 0d45e28 and
+  e229a1a in 38 and 31 minutes at eight threads, while a make signoff and a
+  routing trial shared the 15-core machine.
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
