@@ -70,6 +70,7 @@ something follow the table, one file each.
    revb1-1c    ECO patch   1000    +66.9     0         -23.4     --        939   10046.9   6faf9a6
    revb1-1d    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   374326b
    revb1-1e    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   --
+   revb1-1f    ECO patch   1000    +66.9     0         -23.4     --        1     10046.9   e229a1a
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -104,6 +105,6 @@ Records:
   release runs of release 1.1 (final-8.rst)
 * revb1-0: rev B1's changed and new registers and their cones against rev
   B's routed netlist (revb1-0.rst)
-* revb1-1a to revb1-1e: rev B1's patch placed on rev B's database, and the
+* revb1-1a to revb1-1f: rev B1's patch placed on rev B's database, and the
   routing of changed nets with every other wire held (revb1-1.rst)
 * the RTL freeze of rev A (freeze.rst)

@@ -3,13 +3,13 @@
 .. ==============================================================
 
 ===========================================================
-Runs revb1-1a to revb1-1e: the coring patch and its routing
+Runs revb1-1a to revb1-1f: the coring patch and its routing
 ===========================================================
 
 Rev B1's patch (eco/revb1_patch.tcl) reads rev B's routed database with its
 extracted parasitics at both corners and the functional constraints at
 1.000 ns, and applies the edit list of run revb1-0. These runs were made in
-the development build on commits 6faf9a6 and 374326b, eight threads, while
+the development build on commits 6faf9a6, 374326b and e229a1a, eight threads (six for run revb1-1f), while
 other runs shared the machine. None of them produced a routed database that
 is clean, so rev B1 is not signed off (section 5).
 
@@ -94,14 +94,19 @@ freeing the blocking nets were tried:
   route (run revb1-1e, ECO_FREE_NETS) was ended by the machine's
   out-of-memory killer during the first iteration (1,378 markers at 70%),
   while a make signoff in another build shared the machine. It gave no
-  result.
+  result. Run again (run revb1-1f, commit e229a1a's scripts, six threads),
+  the route went from 3,185 markers after the first iteration to 203 after
+  the fourth, 5 after the eighth and 1 by the 26th, where it stayed. Freeing
+  the blocking nets ahead of the one global route of a session works, and
+  the last marker needs one more pass.
 
 4 What follows
 ==============
 
 The routing of a patch needs the nets to free before its one global route.
 The patch can find them by a first route in one session and route again in a
-second, which reads the first's markers. Rev B1's hold round
+second, which reads the first's markers (run revb1-1f), and repeat while a
+marker is left. Rev B1's hold round
 (eco/revb1_round_1.tcl) is written and has not run, since it starts from the
 patch's routed database.
 

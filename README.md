@@ -88,7 +88,7 @@ given below.
 | Instances | 2,072 over the patch and its rounds | 1,249 cells copied and 123 registers added, estimate before removals (run revb1-0) |
 | Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +240.4 ps with the patch placed, global-route estimates (run revb1-1b) |
 | Hold at FF after placement | 0 ps or better | -23.4 ps on global-route estimates, so a hold round follows (run revb1-1b) |
-| Nets rerouted | only nets whose pins changed | 1,811 nets with changed pins; not routed clean yet (runs revb1-1b to revb1-1d) |
+| Nets rerouted | only nets whose pins changed | 1,811 nets with changed pins; not routed clean yet: 1 router marker left with 242 blocking nets freed ahead of the route (runs revb1-1b to revb1-1f) |
 | Sign-off | SIGNOFF PASS | not run: no routed database |
 
 Rev C's round rerouted every signal net but the clock's (69,542 nets in run
