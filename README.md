@@ -93,7 +93,10 @@ given below.
 
 Rev C's round rerouted every signal net but the clock's (69,542 nets in run
 revc-1; the sign-off's nets_rerouted figure 50,112 in the release check of
-release 1.1). Rev C stays as released. Patches and rounds from rev B1 on route
+release 1.1). scripts/check_eco.tcl, which compares each net's wire entry by
+entry, counts 50,580 nets with changed wires for the same 101 instances (50
+resized, 45 Vt swapped, 8 moved, 6 removed) in the make signoff of a clean
+clone of commit 6faf9a6. Rev C stays as released. Patches and rounds from rev B1 on route
 only the changed nets and hold every other wire (eco/incremental.tcl): on
 150 nets of rev B's database this took 157 s and changed no other net, where
 a plain detailed route took 1,605 s and moved 54 other nets (run revb1-1a).
