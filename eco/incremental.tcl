@@ -98,10 +98,12 @@ proc clear_pin_access {} {
 
 # The router also clears the wires of the held nets, so each one's wire
 # is copied into a scratch block first and copied back at the end. A
-# held wire can block a new pin, so the first routes are short, and a
-# held net in a router marker after one is freed and routed again with
-# the changed nets, as is a net whose pin has no access point left
-# (DRT-1231). Each freed net is returned with its reason, for the report.
+# held wire can block a new pin, and a second global route in one
+# session gives freed nets guides that miss their pins (DRT-0218), so a
+# session routes once. The nets in free, a dict of name and reason, are
+# routed with the changed ones. The result holds the nets freed and the
+# nets that the next session must free: held nets in a router marker,
+# and the nets of pins without an access point (DRT-1231).
 proc route_free_nets {drc_file log_file {free {}}} {
     set store [odb::dbBlock_create [block] held_wires]
     set held  {}
@@ -110,9 +112,9 @@ proc route_free_nets {drc_file log_file {free {}}} {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
         }
-        if {[$net getName] in $free} {
+        if {[dict exists $free [$net getName]]} {
             odb::dbWire_destroy [$net getWire]
-            lappend freed [list [$net getName] "named to be freed ahead of routing"]
+            lappend freed [list [$net getName] [dict get $free [$net getName]]]
             continue
         }
         set copy [odb::dbNet_create $store "held_[dict size $held]"]
@@ -121,63 +123,32 @@ proc route_free_nets {drc_file log_file {free {}}} {
         dict set held [$net getName] $copy
     }
 
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        clear_pin_access
-        grt::clear_route_guides
-        global_route -congestion_iterations 30
-        set iterations $::route_iterations
-        utl::teeFileBegin $log_file
-        set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations \
-            -verbose 1} message]
-        utl::teeFileEnd
+    clear_pin_access
+    grt::clear_route_guides
+    global_route -congestion_iterations 30
+    utl::teeFileBegin $log_file
+    set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $::route_iterations \
+        -verbose 1} message]
+    utl::teeFileEnd
 
-        # Nets to free and why
-        set release {}
-        if {$status} {
-            set file [open $log_file]
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-            close $file
-            if {[llength $pins] == 0} {
-                error "detailed routing stopped: $message"
-            }
-            foreach {- pin} $pins {
-                lappend release [list [[db_iterm $pin] getNet] "pin $pin had no access point (DRT-1231)"]
-            }
-        } elseif {[router_markers $drc_file] > 0} {
-            set file [open $drc_file]
-            foreach line [split [read $file] \n] {
-                if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-                    foreach source [split [string trim $sources] " "] {
-                        if {![regsub {^net:} $source {} source]} {
-                            continue
-                        }
-                        set net [[block] findNet $source]
-                        if {$net ne "NULL" && [dict exists $held [$net getName]]} {
-                            lappend release [list $net "its held wire was in a router marker"]
-                        }
-                    }
-                }
-            }
-            close $file
+    set wanted {}
+    if {$status} {
+        set file [open $log_file]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {[llength $pins] == 0} {
+            error "detailed routing stopped: $message"
         }
-        if {!$status && [router_markers $drc_file] == 0} {
-            break
+        foreach {- pin} $pins {
+            set net [[db_iterm $pin] getNet]
+            dict set wanted [$net getName] "pin $pin had no access point (DRT-1231)"
         }
-        set seen {}
-        foreach entry $release {
-            lassign $entry net reason
-            if {[dict exists $seen [$net getName]]} {
-                continue
+    } else {
+        foreach source [marker_nets $drc_file] {
+            set net [[block] findNet $source]
+            if {$net ne "NULL" && [dict exists $held [$net getName]]} {
+                dict set wanted [$net getName] "its held wire was in a router marker"
             }
-            dict set seen [$net getName] 1
-            if {[dict exists $held [$net getName]]} {
-                release_net $net
-                dict unset held [$net getName]
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend freed [list [$net getName] $reason]
         }
     }
 
@@ -190,7 +161,75 @@ proc route_free_nets {drc_file log_file {free {}}} {
         [odb::dbWire_create $net] append [$copy getWire]
     }
     odb::dbBlock_destroy $store
-    return $freed
+    return [dict create freed $freed wanted $wanted status $status]
+}
+
+# The free list of a session, "net reason" a line, and the next one,
+# which adds the nets that this session wants freed
+proc read_free_nets {} {
+    set free {}
+    if {![info exists ::env(ECO_FREE_NETS)] || $::env(ECO_FREE_NETS) eq ""} {
+        return $free
+    }
+    set file [open $::env(ECO_FREE_NETS)]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> net reason]} {
+            dict set free $net $reason
+        }
+    }
+    close $file
+    return $free
+}
+
+proc write_free_nets {path free wanted session} {
+    set file [open $path w]
+    dict for {net reason} $free {
+        puts $file "$net $reason"
+    }
+    dict for {net reason} $wanted {
+        if {![dict exists $free $net]} {
+            puts $file "$net $reason, routing session $session"
+        }
+    }
+    close $file
+}
+
+# A session that leaves markers or pins without access writes the next
+# session's free list to ECO_FREE_NEXT and stops, and make starts the
+# next session while the list grows
+proc stop_for_next_session {route free drc_file session} {
+    set wanted  [dict get $route wanted]
+    set markers [router_markers $drc_file]
+    if {![dict get $route status] && $markers == 0} {
+        return
+    }
+    if {[info exists ::env(ECO_FREE_NEXT)] && [dict size $wanted] > 0} {
+        write_free_nets $::env(ECO_FREE_NEXT) $free $wanted $session
+    }
+    puts $::eco_report [format "  %-26s %10d" "router DRC markers" $markers]
+    puts $::eco_report [format "  %-26s %10d" "nets to free next" [dict size $wanted]]
+    close $::eco_report
+    error "$::eco_round routing session $session left $markers markers and [dict size $wanted] held nets to free"
+}
+
+# Nets named in the router's markers
+proc marker_nets {drc_file} {
+    set nets {}
+    if {![file exists $drc_file]} {
+        return $nets
+    }
+    set file [open $drc_file]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regsub {^net:} $source {} source] && $source ni $nets} {
+                    lappend nets $source
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
 }
 
 # Router markers in its report

@@ -509,23 +509,18 @@ foreach name [dict keys $touched] {
 puts $eco_report [format "  %-26s %10d" "nets with changed pins" $changed_nets]
 flush $eco_report
 
-set drc_file  $build_dir/reports/${eco_round}_drc.rpt
-# Nets named in ECO_FREE_NETS, one a line, are freed ahead of routing
-set free {}
-if {[info exists ::env(ECO_FREE_NETS)] && $::env(ECO_FREE_NETS) ne ""} {
-    set file [open $::env(ECO_FREE_NETS)]
-    foreach line [split [read $file] \n] {
-        if {[string trim $line] ne ""} {
-            lappend free [string trim $line]
-        }
-    }
-    close $file
-}
-set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log $free]
+set drc_file $build_dir/reports/${eco_round}_drc.rpt
+set session  [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
+set free     [read_free_nets]
+set route    [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log $free]
+set freed    [dict get $route freed]
+puts $eco_report [format "  %-26s %10d" "routing session" $session]
 puts $eco_report [format "  %-26s %10d" "nets freed" [llength $freed]]
 foreach entry $freed {
     puts $eco_report [format "    %-40s %s" {*}$entry]
 }
+flush $eco_report
+stop_for_next_session $route $free $drc_file $session
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -83,12 +83,18 @@ dict for {name -} $touched {
 }
 puts $eco_report [format "  %-26s %10d" "nets with changed pins" [dict size $touched]]
 
-set drc_file  $build_dir/reports/${eco_round}_drc.rpt
-set freed [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log]
+set drc_file $build_dir/reports/${eco_round}_drc.rpt
+set session  [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : 1}]
+set free     [read_free_nets]
+set route    [route_free_nets $drc_file $build_dir/logs/${eco_round}_route.log $free]
+set freed    [dict get $route freed]
+puts $eco_report [format "  %-26s %10d" "routing session" $session]
 puts $eco_report [format "  %-26s %10d" "nets freed" [llength $freed]]
 foreach entry $freed {
     puts $eco_report [format "    %-40s %s" {*}$entry]
 }
+flush $eco_report
+stop_for_next_session $route $free $drc_file $session
 foreach entry $freed {
     dict set touched [lindex $entry 0] 1
 }

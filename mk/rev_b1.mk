@@ -7,7 +7,7 @@ REV_B1_CONFIG     ?= signoff/$(DESIGN)_revb1.toml
 REV_B1_PERIOD_PS  := 1000
 REV_B1_SOURCE     := $(REV_B1_BUILD)/src
 REV_B1_PATCHES    := eco/revb1_rtl.patch eco/revb1_model.patch eco/revb1_tb.patch
-REV_B1_ROUNDS     := revb1_patch
+REV_B1_ROUNDS     := revb1_patch revb1_round_1
 REV_B1_LAST_ROUND := $(lastword $(REV_B1_ROUNDS))
 REV_B1_LOGS       := $(REV_B1_BUILD)/logs
 REV_B1_STAMPS     := $(REV_B1_BUILD)/stamps
@@ -72,20 +72,42 @@ REV_B1_ECO_FILES  := eco/rounds.tcl eco/queries.tcl eco/incremental.tcl flow/lib
 $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 	$(call stamp,$(REV_B1_PERIOD_PS),$< $(REV_B_BUILD)/6_final.odb $(REV_B_BUILD)/6_final.spef $(REV_A_BUILD)/reports/scan_chains.txt eco/revb1_patch.tcl $(REV_B1_ECO_FILES))
 
-$(REV_B1_BUILD)/revb1_patch.odb: $(REV_B1_STAMPS)/revb1_patch
+# Routing sessions of the patch or a round. A session that leaves
+# markers names the held nets in them, and the next session frees
+# those ahead of its one global route. Each session's report, router
+# report and log are kept under its number.
+define rev_b1_sessions
 	@mkdir -p $(REV_B1_LOGS)
-	$(REV_B1_RUN) ECO_START=$(REV_B_BUILD)/6_final ECO_EDITS=$(REV_B1_BUILD)/revb1_edits.txt \
-	    ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt flock $(ROUTE_LOCK) \
-	    $(REV_B1_TIMED) $(OPENROAD) eco/revb1_patch.tcl 2>&1 | tee $(REV_B1_LOGS)/revb1_patch.log > /dev/null
+	rm -f $(REV_B1_BUILD)/reports/$(1)_free_*.txt $(REV_B1_BUILD)/reports/$(1)_session_*
+	for session in 1 2 3 4; do \
+	    free=$(REV_B1_BUILD)/reports/$(1)_free_$$session.txt; \
+	    next=$(REV_B1_BUILD)/reports/$(1)_free_$$((session + 1)).txt; \
+	    test $$session -gt 1 || free=""; \
+	    status=0; \
+	    $(REV_B1_RUN) ECO_SESSION=$$session ECO_FREE_NETS=$$free ECO_FREE_NEXT=$$next $(2) flock $(ROUTE_LOCK) \
+	        /usr/bin/time -f "%e s, %M kB" -o $(REV_B1_LOGS)/$(1)_session_$$session.time \
+	        $(OPENROAD) eco/$(1).tcl > $(REV_B1_LOGS)/$(1)_session_$$session.log 2>&1 || status=$$?; \
+	    for file in $(1).txt $(1)_drc.rpt; do \
+	        if [ -f $(REV_B1_BUILD)/reports/$$file ]; then \
+	            cp $(REV_B1_BUILD)/reports/$$file $(REV_B1_BUILD)/reports/$(1)_session_$$session.$${file#*.}; \
+	        fi; \
+	    done; \
+	    cp $(REV_B1_LOGS)/$(1)_session_$$session.log $(REV_B1_LOGS)/$(1).log; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    if [ ! -s $$next ]; then echo "$(1): session $$session failed, see $(REV_B1_LOGS)/$(1).log"; exit 1; fi; \
+	done; \
+	echo "$(1): four routing sessions left markers"; exit 1
+endef
+
+$(REV_B1_BUILD)/revb1_patch.odb: $(REV_B1_STAMPS)/revb1_patch
+	$(call rev_b1_sessions,revb1_patch,ECO_START=$(REV_B_BUILD)/6_final ECO_EDITS=$(REV_B1_BUILD)/revb1_edits.txt ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt)
 
 # Round 1 reads the patch's database and parasitics
 $(REV_B1_STAMPS)/revb1_round_1: $(REV_B1_BUILD)/revb1_patch.odb FORCE
 	$(call stamp,$(REV_B1_PERIOD_PS),$< $(REV_B1_BUILD)/revb1_patch.spef eco/revb1_round_1.tcl $(REV_B1_ECO_FILES))
 
 $(REV_B1_BUILD)/revb1_round_1.odb: $(REV_B1_STAMPS)/revb1_round_1
-	@mkdir -p $(REV_B1_LOGS)
-	$(REV_B1_RUN) ECO_START=$(REV_B1_BUILD)/revb1_patch flock $(ROUTE_LOCK) \
-	    $(REV_B1_TIMED) $(OPENROAD) eco/revb1_round_1.tcl 2>&1 | tee $(REV_B1_LOGS)/revb1_round_1.log > /dev/null
+	$(call rev_b1_sessions,revb1_round_1,ECO_START=$(REV_B1_BUILD)/revb1_patch)
 
 # ==============================================================
 # Final views and reports
