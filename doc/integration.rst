@@ -366,7 +366,10 @@ constraints, timing models and reports differ by the period.
 Rev C's round changed 101 instances (run revc-1): 50 resized, 34 of them
 hold cells, 45 swapped to SLVT and 6 buffers removed, and 8 of the resized
 cells moved. Every signal net was routed again but the clock nets, which kept
-their wires unless they reached a resized cell. Rev C has its own netlist,
+their wires unless they reached a resized cell: 69,542 nets in run revc-1,
+of which the sign-off's frozen check counts 50,112 with changed wiring
+(nets_rerouted, release check of release 1.1). Rev C keeps that routing as
+released. Rev B1 and later rounds route only the nets whose pins change. Rev C has its own netlist,
 parasitics and GDS, with setup +38.0 ps at SS and hold +6.5 ps at FF (run
 revc-2). Its views are built by ``make handoff-rev-c`` from the rev C
 build.

@@ -127,7 +127,11 @@ proc route_free_nets {drc_file log_file {free {}}} {
     grt::clear_route_guides
     global_route -congestion_iterations 30
     utl::teeFileBegin $log_file
-    set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $::route_iterations \
+    set iterations $::route_iterations
+    if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+        set iterations $::env(ECO_ROUTE_ITERATIONS)
+    }
+    set status [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations \
         -verbose 1} message]
     utl::teeFileEnd
 

@@ -75,21 +75,27 @@ $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 # Routing sessions of the patch or a round. A session that leaves
 # markers names the held nets in them, and the next session frees
 # those ahead of its one global route. Each session's report, router
-# report and log are kept under its number.
+# report and log are kept under its number. The first session only
+# finds the held wires that block new pins: its markers settle by the
+# sixth iteration (run revb1-1b), so it stops after the eighth.
+REV_B1_FIRST_ITERATIONS := 8
+
 define rev_b1_sessions
 	@mkdir -p $(REV_B1_LOGS)
 	rm -f $(REV_B1_BUILD)/reports/$(1)_free_*.txt $(REV_B1_BUILD)/reports/$(1)_session_*
 	for session in 1 2 3 4; do \
 	    free=$(REV_B1_BUILD)/reports/$(1)_free_$$session.txt; \
 	    next=$(REV_B1_BUILD)/reports/$(1)_free_$$((session + 1)).txt; \
-	    test $$session -gt 1 || free=""; \
+	    iterations=""; \
+	    test $$session -gt 1 || { free=""; iterations=$(REV_B1_FIRST_ITERATIONS); }; \
 	    status=0; \
-	    $(REV_B1_RUN) ECO_SESSION=$$session ECO_FREE_NETS=$$free ECO_FREE_NEXT=$$next $(2) flock $(ROUTE_LOCK) \
+	    $(REV_B1_RUN) ECO_SESSION=$$session ECO_ROUTE_ITERATIONS=$$iterations \
+	        ECO_FREE_NETS=$$free ECO_FREE_NEXT=$$next $(2) flock $(ROUTE_LOCK) \
 	        /usr/bin/time -f "%e s, %M kB" -o $(REV_B1_LOGS)/$(1)_session_$$session.time \
 	        $(OPENROAD) eco/$(1).tcl > $(REV_B1_LOGS)/$(1)_session_$$session.log 2>&1 || status=$$?; \
-	    for file in $(1).txt $(1)_drc.rpt; do \
-	        if [ -f $(REV_B1_BUILD)/reports/$$file ]; then \
-	            cp $(REV_B1_BUILD)/reports/$$file $(REV_B1_BUILD)/reports/$(1)_session_$$session.$${file#*.}; \
+	    for kind in .txt _drc.rpt; do \
+	        if [ -f $(REV_B1_BUILD)/reports/$(1)$$kind ]; then \
+	            cp $(REV_B1_BUILD)/reports/$(1)$$kind $(REV_B1_BUILD)/reports/$(1)_session_$$session$$kind; \
 	        fi; \
 	    done; \
 	    cp $(REV_B1_LOGS)/$(1)_session_$$session.log $(REV_B1_LOGS)/$(1).log; \
