@@ -33,6 +33,70 @@ proc wire_snapshot {} {
     return $wires
 }
 
+# Each signal net's pins, instance and terminal, for finding the nets
+# that an edit or a repair changed
+proc net_pin_snapshot {} {
+    set pins {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc changed_pin_nets {before after} {
+    set changed {}
+    dict for {name names} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $names} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# The global router routes only nets without wires, so a round that
+# repairs on global-route estimates first moves every signal wire into a
+# scratch block and puts back those of the nets that it did not change
+proc stash_wires {} {
+    set store [odb::dbBlock_create [block] stashed_wires]
+    set stash [dict create store $store]
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set copy [odb::dbNet_create $store "stashed_[dict size $stash]"]
+        [odb::dbWire_create $copy] append [$net getWire]
+        odb::dbWire_destroy [$net getWire]
+        dict set stash [$net getName] $copy
+    }
+    return $stash
+}
+
+proc restore_wires {stash changed} {
+    set store [dict get $stash store]
+    dict unset stash store
+    dict for {name copy} $stash {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [dict exists $changed $name]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append [$copy getWire]
+    }
+    odb::dbBlock_destroy $store
+}
+
 # ==============================================================
 # Held nets
 # ==============================================================

@@ -1,5 +1,5 @@
 # ==============================================================
-# revb1_round_1.tcl : rev B1 round 1, hold after the patch
+# revb1_round_1.tcl : rev B1 round 1, timing after the patch
 # ==============================================================
 
 set eco_round revb1_round_1
@@ -7,51 +7,51 @@ source [file normalize eco/rounds.tcl]
 source [file normalize eco/incremental.tcl]
 
 set wires_before [wire_snapshot]
+set pins_before  [net_pin_snapshot]
 set hold_before  [llength [failing_hold]]
 puts $eco_report [format "  %-26s %10d" "failing hold endpoints" $hold_before]
 flush $eco_report
 
 # ==============================================================
-# Hold repair
+# Histogram writes
 # ==============================================================
 
-# The patch joins new registers to short paths (the holding and shadow
-# bits of the copy, the bank fields, scan hops) that fail hold at the
-# fast corner. The resizer puts hold cells on them from global-route
-# estimates, with setup held at its margin. Nothing else changes.
-remove_fillers
-set_global_routing_layer_adjustment M2-M7 $::layer_adjustment
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-timing_summary $eco_report "Global route estimates"
-
-unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 5 -setup_margin 20
-set_dont_use [get_lib_cells $::hold_cells]
-timing_summary $eco_report "After hold repair, estimates"
-
-set hold_left [llength [failing_hold]]
-set electrical_left [dict size [electrical_violators]]
-puts $eco_report [format "  %-26s %10d" "failing hold endpoints" $hold_left]
-puts $eco_report [format "  %-26s %10d" "slew or load violators" $electrical_left]
-flush $eco_report
-if {$hold_left > 0 || $electrical_left > 0} {
-    close $eco_report
-    error "$eco_round left $hold_left hold endpoints and $electrical_left slew or load violators"
+# The write data of the lane 0 histogram macro, rev B's worst endpoint,
+# passes hold cells put in at rev A's hold repair. As in rev C, they
+# give back their delay down to 10 ps of hold slack at the fast corner.
+set traded [trade_hold_cells 10]
+puts $eco_report [format "  %-26s %10d" "hold cells traded" [llength $traded]]
+foreach entry $traded {
+    puts $eco_report [format "    %-40s %s -> %s" {*}$entry]
 }
+flush $eco_report
+
+# ==============================================================
+# Coring thresholds and scan hops
+# ==============================================================
+
+# The patch's cells keep the reference netlist's sizes, which were
+# never repaired for the layout. The stream select of the threshold
+# registers drives 24 loads from an INVx1 and misses setup at SS. The
+# new registers also sit in front of base flops in their chains, and
+# those scan hops miss hold at FF. Sizing and Vt swaps take the first,
+# hold cells the second, on global-route estimates.
+set stash [stash_wires]
+repair_on_global_routes 20 5
 
 # ==============================================================
 # Legal placement and routing of the changed nets
 # ==============================================================
 
-# Only new and resized cells move in the legalization. Every net that
-# reaches one of them is routed again, and every other net keeps its
+# Only new and resized cells move in the legalization. Every net whose
+# pins changed or moved is routed again, and every other net keeps its
 # wires.
 set changes [snapshot_changes $eco_before [instance_snapshot]]
 set moving  {}
-foreach name [concat [dict get $changes resized] [dict get $changes swapped] [dict get $changes added]] {
+foreach name [concat [dict get $changes resized] [dict get $changes added]] {
     dict set moving $name 1
 }
+set placed_before [instance_snapshot]
 set locked {}
 foreach inst [[block] getInsts] {
     if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -65,22 +65,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental
 
-set touched {}
-foreach name [dict keys $moving] {
-    foreach iterm [[[block] findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
+set touched [changed_pin_nets $pins_before [net_pin_snapshot]]
+dict for {name entry} [instance_snapshot] {
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] ne $entry} {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
         }
     }
 }
-dict for {name -} $touched {
-    set net [[block] findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+restore_wires $stash $touched
 puts $eco_report [format "  %-26s %10d" "nets with changed pins" [dict size $touched]]
 
 set drc_file $build_dir/reports/${eco_round}_drc.rpt

@@ -264,7 +264,10 @@ proc close_round {} {
     puts $report "\nChanged instances"
     foreach kind {resized swapped added} {
         foreach name [dict get $changes $kind] {
-            lassign [dict get $::eco_before $name] before
+            set before --
+            if {[dict exists $::eco_before $name]} {
+                lassign [dict get $::eco_before $name] before
+            }
             set inst [[block] findInst $name]
             puts $report [format "  %-8s %-56s %s -> %s" $kind $name $before [[$inst getMaster] getName]]
         }

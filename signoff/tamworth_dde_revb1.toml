@@ -48,10 +48,59 @@ period_ns = 1.000
 # layers M8 and M9, which carry only the supply grid. The project's own
 # ECO check counts the changed, added and removed instances, the moved
 # base cells and the rerouted nets.
+#
+# The patch's 123 new registers are new sinks of the clock tree. Their
+# names are the register lines of eco/revb1_cones.py's edit list (run
+# revb1-0), grouped by field.
 [frozen]
 start  = "$rev_b/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
+reason = "each new register of the coring patch joins the nearest existing leaf net of the clock group that the RTL puts it in (apb_pclk for the CORING fields, the holding and shadow gates for the copy bits 217:194, the tone pipeline gate for the per-slot thresholds); no clock buffer or gate is added, moved or resized"
+except = [
+    "u_regs.bank0.coring[0]_reg", "u_regs.bank0.coring[1]_reg", "u_regs.bank0.coring[2]_reg",
+    "u_regs.bank0.coring[3]_reg", "u_regs.bank0.coring[4]_reg", "u_regs.bank0.coring[5]_reg",
+    "u_regs.bank0.coring[6]_reg", "u_regs.bank0.coring[7]_reg", "u_regs.bank0.coring[8]_reg",
+    "u_regs.bank0.coring[9]_reg", "u_regs.bank0.coring[10]_reg", "u_regs.bank0.coring[11]_reg",
+    "u_regs.bank1.coring[0]_reg", "u_regs.bank1.coring[1]_reg", "u_regs.bank1.coring[2]_reg",
+    "u_regs.bank1.coring[3]_reg", "u_regs.bank1.coring[4]_reg", "u_regs.bank1.coring[5]_reg",
+    "u_regs.bank1.coring[6]_reg", "u_regs.bank1.coring[7]_reg", "u_regs.bank1.coring[8]_reg",
+    "u_regs.bank1.coring[9]_reg", "u_regs.bank1.coring[10]_reg", "u_regs.bank1.coring[11]_reg",
+    "u_regs.copy.holding[194]_reg", "u_regs.copy.holding[195]_reg", "u_regs.copy.holding[196]_reg",
+    "u_regs.copy.holding[197]_reg", "u_regs.copy.holding[198]_reg", "u_regs.copy.holding[199]_reg",
+    "u_regs.copy.holding[200]_reg", "u_regs.copy.holding[201]_reg", "u_regs.copy.holding[202]_reg",
+    "u_regs.copy.holding[203]_reg", "u_regs.copy.holding[204]_reg", "u_regs.copy.holding[205]_reg",
+    "u_regs.copy.holding[206]_reg", "u_regs.copy.holding[207]_reg", "u_regs.copy.holding[208]_reg",
+    "u_regs.copy.holding[209]_reg", "u_regs.copy.holding[210]_reg", "u_regs.copy.holding[211]_reg",
+    "u_regs.copy.holding[212]_reg", "u_regs.copy.holding[213]_reg", "u_regs.copy.holding[214]_reg",
+    "u_regs.copy.holding[215]_reg", "u_regs.copy.holding[216]_reg", "u_regs.copy.holding[217]_reg",
+    "u_regs.copy.shadow[194]_reg", "u_regs.copy.shadow[195]_reg", "u_regs.copy.shadow[196]_reg",
+    "u_regs.copy.shadow[197]_reg", "u_regs.copy.shadow[198]_reg", "u_regs.copy.shadow[199]_reg",
+    "u_regs.copy.shadow[200]_reg", "u_regs.copy.shadow[201]_reg", "u_regs.copy.shadow[202]_reg",
+    "u_regs.copy.shadow[203]_reg", "u_regs.copy.shadow[204]_reg", "u_regs.copy.shadow[205]_reg",
+    "u_regs.copy.shadow[206]_reg", "u_regs.copy.shadow[207]_reg", "u_regs.copy.shadow[208]_reg",
+    "u_regs.copy.shadow[209]_reg", "u_regs.copy.shadow[210]_reg", "u_regs.copy.shadow[211]_reg",
+    "u_regs.copy.shadow[212]_reg", "u_regs.copy.shadow[213]_reg", "u_regs.copy.shadow[214]_reg",
+    "u_regs.copy.shadow[215]_reg", "u_regs.copy.shadow[216]_reg", "u_regs.copy.shadow[217]_reg",
+    "u_tone.coring_high_stage4[5]_reg", "u_tone.coring_high_stage4[6]_reg", "u_tone.coring_high_stage4[7]_reg",
+    "u_tone.coring_high_stage4[8]_reg", "u_tone.coring_high_stage4[9]_reg", "u_tone.coring_high_stage4[10]_reg",
+    "u_tone.coring_high_stage4[11]_reg", "u_tone.coring_high_stage4[12]_reg", "u_tone.coring_high_stage4[13]_reg",
+    "u_tone.coring_high_stage4[14]_reg", "u_tone.coring_high_stage4[15]_reg",
+    "u_tone.coring_low_stage4[4]_reg", "u_tone.coring_low_stage4[5]_reg", "u_tone.coring_low_stage4[6]_reg",
+    "u_tone.coring_low_stage4[7]_reg", "u_tone.coring_low_stage4[8]_reg", "u_tone.coring_low_stage4[9]_reg",
+    "u_tone.coring_low_stage4[10]_reg", "u_tone.coring_low_stage4[11]_reg", "u_tone.coring_low_stage4[12]_reg",
+    "u_tone.coring_low_stage4[13]_reg", "u_tone.coring_low_stage4[14]_reg", "u_tone.coring_low_stage4[15]_reg",
+    "u_tone.coring_low_stage4[16]_reg", "u_tone.coring_low_stage4[17]_reg",
+    "u_tone.saturate_high_stage4[5]_reg", "u_tone.saturate_high_stage4[6]_reg", "u_tone.saturate_high_stage4[7]_reg",
+    "u_tone.saturate_high_stage4[8]_reg", "u_tone.saturate_high_stage4[9]_reg", "u_tone.saturate_high_stage4[10]_reg",
+    "u_tone.saturate_high_stage4[11]_reg", "u_tone.saturate_high_stage4[12]_reg", "u_tone.saturate_high_stage4[13]_reg",
+    "u_tone.saturate_high_stage4[14]_reg", "u_tone.saturate_high_stage4[15]_reg", "u_tone.saturate_high_stage4[16]_reg",
+    "u_tone.saturate_low_stage4[4]_reg", "u_tone.saturate_low_stage4[5]_reg", "u_tone.saturate_low_stage4[6]_reg",
+    "u_tone.saturate_low_stage4[7]_reg", "u_tone.saturate_low_stage4[8]_reg", "u_tone.saturate_low_stage4[9]_reg",
+    "u_tone.saturate_low_stage4[10]_reg", "u_tone.saturate_low_stage4[11]_reg", "u_tone.saturate_low_stage4[12]_reg",
+    "u_tone.saturate_low_stage4[13]_reg", "u_tone.saturate_low_stage4[14]_reg", "u_tone.saturate_low_stage4[15]_reg",
+    "u_tone.saturate_low_stage4[16]_reg", "u_tone.saturate_low_stage4[17]_reg",
+]
 
 # ==============================================================
 # Goals
