@@ -213,13 +213,13 @@ the faults H1 to H4, and the review of release 1.1 found H5.
                    909.1 ps.
    H5    medium    Every round routes every signal net again. Rev    A patch or round routes again only the nets   run revb1-1a: 150 nets
                    C's round changed 101 instances and then          whose pins changed, and holds every other     routed, no other net
-                   rerouted every signal net but the clock's         routed net as fixed special wiring during     changed; open for rev B1's
-                   (69,542 nets in run revc-1, 50,112 in the         the route (eco/incremental.tcl). A held net   patch (runs revb1-1b to
-                   sign-off's nets_rerouted figure), so every metal  that blocks the change, or whose pin finds    revb1-1d, signoff/pending)
-                   mask and the parasitics of every net change for   no access point (DRT-1231), is freed, routed
-                   101 cells. The worst hold endpoint at FF moved    again and named in the report. Rev C stays
-                   from +7.6 to +6.5 ps, although the round never    as released.
-                   touched its cells.
+                   rerouted every signal net but the clock's         routed net as fixed special wiring during     changed; run revb1-2: rev
+                   (69,542 nets in run revc-1, 50,112 in the         the route (eco/incremental.tcl). A held net   B1's patch routed clean
+                   sign-off's nets_rerouted figure), so every metal  in a router marker, or whose pin finds no     with 1,809 changed and 104
+                   mask and the parasitics of every net change for   access point (DRT-1231), is freed ahead of    freed nets and no other
+                   101 cells. The worst hold endpoint at FF moved    the next routing session and named in the     net rerouted
+                   from +7.6 to +6.5 ps, although the round never    report with its reason. Rev C stays as
+                   touched its cells.                                released.
    ====  ========  ================================================  ============================================  ============================
 
 7 Rev B1 review

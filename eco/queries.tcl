@@ -312,3 +312,61 @@ proc changed_instances {changes} {
     }
     return [dict size $names]
 }
+
+# Drivers of nets with a pin over its slew or load limit, each sized up
+# within its own cell and threshold voltage until the net is clean. A
+# driver that no size cleans keeps its cell and stays in the violators.
+proc size_slew_drivers {} {
+    set sized {}
+    set nets {}
+    dict for {pin limit} [electrical_violators] {
+        set iterm [lindex [sta::sta_to_db_pin [get_pins $pin]] 0]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ni $nets} {
+            lappend nets [$net getName]
+        }
+    }
+    foreach name $nets {
+        set driver [net_driver [[block] findNet $name]]
+        if {$driver eq "NULL" || ![changeable $driver]} {
+            continue
+        }
+        set original [[$driver getMaster] getName]
+        if {![regexp {^(.*)x(p?[0-9]+)_ASAP7_75t_([A-Z]+)$} $original -> function size flavour]} {
+            continue
+        }
+        set candidates {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {[regexp "^${function}x(p?\[0-9\]+)_ASAP7_75t_${flavour}\$" [$master getName] -> other]
+                    && [drive_size $other] > [drive_size $size]} {
+                    lappend candidates [list [drive_size $other] [$master getName]]
+                }
+            }
+        }
+        set best $original
+        foreach candidate [lsort -real -index 0 $candidates] {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $candidate 1]]
+            if {[dict size [electrical_violators $name]] == 0} {
+                set best [lindex $candidate 1]
+                break
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $original} {
+            lappend sized [list [$driver getName] $original $best]
+        }
+    }
+    return $sized
+}
+
+# A drive size of the kit's names, xp33 being 0.33 and x2 being 2
+proc drive_size {code} {
+    if {[string index $code 0] eq "p"} {
+        return [expr {double("0.[string range $code 1 end]")}]
+    }
+    return [expr {double($code)}]
+}

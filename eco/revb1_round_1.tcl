@@ -36,8 +36,52 @@ flush $eco_report
 # new registers also sit in front of base flops in their chains, and
 # those scan hops miss hold at FF. Sizing and Vt swaps take the first,
 # hold cells the second, on global-route estimates.
+#
+# The bank write merge of the CORING fields adds loads to base decode
+# nets of the register file, and one of them reaches 47 loads from an
+# OR4x1 at 431 ps of slew. Each such driver takes the smallest larger
+# size of its own cell that brings every pin of its net under the limit.
+set sized [size_slew_drivers]
+puts $eco_report [format "  %-26s %10d" "drivers sized for slew" [llength $sized]]
+foreach entry $sized {
+    puts $eco_report [format "    %-40s %s -> %s" {*}$entry]
+}
+flush $eco_report
+
+# Repair on global-route estimates
 set stash [stash_wires]
-repair_on_global_routes 20 5
+remove_fillers
+set_global_routing_layer_adjustment M2-M7 $::layer_adjustment
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+timing_summary $eco_report "Global route estimates"
+
+global_route -start_incremental
+
+set hold_instances [get_cells -quiet -filter "ref_name =~ HB*" *]
+set_dont_touch $hold_instances
+repair_timing -setup -setup_margin 20 -sequence "unbuffer,vt_swap,sizeup" \
+    -skip_pin_swap -skip_gate_cloning
+unset_dont_touch $hold_instances
+timing_summary $eco_report "After setup repair, estimates"
+
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin 5 -setup_margin 20
+set_dont_use [get_lib_cells $::hold_cells]
+timing_summary $eco_report "After hold repair, estimates"
+
+set hold_left [llength [failing_hold]]
+set electrical [electrical_violators]
+puts $eco_report [format "  %-26s %10d" "failing hold endpoints" $hold_left]
+puts $eco_report [format "  %-26s %10d" "slew or load violators" [dict size $electrical]]
+dict for {pin limit} $electrical {
+    puts $eco_report "    $pin"
+}
+flush $eco_report
+if {$hold_left > 0 || [dict size $electrical] > 0} {
+    close $eco_report
+    error "$eco_round left $hold_left hold endpoints and [dict size $electrical] slew or load violators"
+}
 
 # ==============================================================
 # Legal placement and routing of the changed nets

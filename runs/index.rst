@@ -71,6 +71,7 @@ something follow the table, one file each.
    revb1-1d    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   374326b
    revb1-1e    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   --
    revb1-1f    ECO patch   1000    +66.9     0         -23.4     --        1     10046.9   e229a1a
+   revb1-2     ECO patch   1000    -47.1     -154.9    -16.4     --        0     10046.9   fbd015e
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -107,4 +108,6 @@ Records:
   B's routed netlist (revb1-0.rst)
 * revb1-1a to revb1-1f: rev B1's patch placed on rev B's database, and the
   routing of changed nets with every other wire held (revb1-1.rst)
+* revb1-2: rev B1's patch routed clean in three sessions, and its
+  extracted timing (revb1-2.rst)
 * the RTL freeze of rev A (freeze.rst)
