@@ -238,9 +238,9 @@ carries each fix.
    ID    Severity  Failing case                                      Fix                                           Covered by
    ====  ========  ================================================  ============================================  ============================
    E1    high      The limit stage (gained_stage4 to                 c, -c, c + lim and -(c + lim) are formed a    model test CoringTest;
-                   limited_stage5) is about 15 levels. Coring in     stage early and registered per slot beside    placed and routed timing of
-                   series (negate c, compare dg with c and -c,       limit_stage4. The stage forms dg - c and      the limit stage (run
-                   select dg - c or dg + c) ahead of the limit       dg + c in parallel with four compares and     revb1-1)
+                   limited_stage5) is about 15 levels. Coring in     stage early and registered per slot beside    limit stage +240.4 ps placed
+                   series (negate c, compare dg with c and -c,       limit_stage4. The stage forms dg - c and      (run revb1-1b), +134.2 ps
+                   select dg - c or dg + c) ahead of the limit       dg + c in parallel with four compares and     routed (run revb1-2)
                    compare adds about 9 levels, so the stage needs   selects one of five values (Specification,
                    about 1,060 ps at 44 ps a level at SS against     section 6.5).
                    about 820 ps of logic time at 1.000 ns. SLVT

@@ -77,8 +77,12 @@ $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 # those ahead of its one global route. Each session's report, router
 # report and log are kept under its number. The first session only
 # finds the held wires that block new pins: its markers settle by the
-# sixth iteration (run revb1-1b), so it stops after the eighth.
+# sixth iteration (run revb1-1b), so it stops after the eighth. A later
+# session reached its last marker by the 26th iteration in run revb1-1f
+# and by the fourth in run revb1-2, and what followed changed nothing
+# but the time, so it stops after the 32nd.
 REV_B1_FIRST_ITERATIONS := 8
+REV_B1_LATER_ITERATIONS := 32
 
 define rev_b1_sessions
 	@mkdir -p $(REV_B1_LOGS)
@@ -86,7 +90,7 @@ define rev_b1_sessions
 	for session in 1 2 3 4; do \
 	    free=$(REV_B1_BUILD)/reports/$(1)_free_$$session.txt; \
 	    next=$(REV_B1_BUILD)/reports/$(1)_free_$$((session + 1)).txt; \
-	    iterations=""; \
+	    iterations=$(REV_B1_LATER_ITERATIONS); \
 	    test $$session -gt 1 || { free=""; iterations=$(REV_B1_FIRST_ITERATIONS); }; \
 	    status=0; \
 	    $(REV_B1_RUN) ECO_SESSION=$$session ECO_ROUTE_ITERATIONS=$$iterations \

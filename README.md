@@ -28,8 +28,13 @@ ECO scripts of rev A, rev B and rev C as they were.
 
 Rev B1, the B stepping with detail coring, is being made as a functional ECO
 on rev B's routed database for release 1.2. It is not signed off: its patch
-is placed but not yet routed clean (section "Rev B1"), and rev A, rev B and
-rev C stay as released in 1.1.
+routes clean with only its changed nets rerouted, and its timing round has
+not finished routing (section "Rev B1"). Rev A, rev B and rev C stay as
+released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
+its steps side by side (run final-9), gave SIGNOFF PASS again for
+`tamworth_dde` (29 passed), `tamworth_dde_revb` (30) and `tamworth_dde_revc`
+(30) with the figures below, and every own step of the three passed. Rev
+B1's layout steps did not run in it.
 
 The RTL is frozen: rtl/ as of commit 27ccf6f (runs/freeze.rst). Rev B1's
 changes to the RTL, model, case generator and bench are patches in eco/ that
@@ -85,11 +90,14 @@ given below.
 | Bench on the patched copy | BENCH PASS, 2 pixels a cycle, latency fixed, 44 cycles at most | 16 of 16 items, 1,920.1 Mpixel/s at 1.0416 ns (2,000.0 at 1.000 ns), 42 cycles (signoff --only design,bench, commit 6faf9a6) |
 | Coverage and mutants on the patched RTL | 90% lines and branches; 26 of 30 and 14 of 20 caught | passed; 30 of 30 and 20 of 20 caught (signoff --only coverage,mutants, commit 6faf9a6) |
 | Registers changed and added | no copy register among the changed | 49 changed (read data, PSLVERR, limit stage), 123 added (run revb1-0) |
-| Instances | 2,072 over the patch and its rounds | 1,249 cells copied and 123 registers added, estimate before removals (run revb1-0) |
-| Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +240.4 ps with the patch placed, global-route estimates (run revb1-1b) |
-| Hold at FF after placement | 0 ps or better | -23.4 ps on global-route estimates, so a hold round follows (run revb1-1b) |
-| Nets rerouted | only nets whose pins changed | 1,811 nets with changed pins; not routed clean yet: 1 router marker left with 242 blocking nets freed ahead of the route (runs revb1-1b to revb1-1f) |
-| Sign-off | SIGNOFF PASS | not run: no routed database |
+| Instances | 2,072 over the patch and its rounds | patch: 1,372 added (123 registers) and 306 removed, with base cells locked in its legalization (run revb1-2) |
+| Registers added, by clock group and chain | each on its RTL group's clock net, in the nearest chain of its domain | apb_pclk 24 and holding gate 24 in chain 15; shadow gate 24 and tone pipeline gate 51 in chains 9, 11, 12 and 13 (run revb1-2) |
+| Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2) |
+| Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +134.2 ps with the patch routed and extracted (run revb1-2) |
+| Setup at SS and hold at FF after the patch | 0 ps or better | -47.1 ps (new threshold registers, copied cone unsized) and -16.4 ps (scan hops into new registers), extracted, so round 1 follows (run revb1-2) |
+| Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates; routing not finished (run revb1-3) |
+| Frozen items against rev B | ports, pins, pin order, outline, clock tree, V7 to M9 | 10 of 10 on the patch's database, the 123 new registers listed as clock-tree exceptions (run revb1-2) |
+| Sign-off | SIGNOFF PASS | not run: round 1 has no routed database |
 
 Rev C's round rerouted every signal net but the clock's (69,542 nets in run
 revc-1; the sign-off's nets_rerouted figure 50,112 in the release check of
@@ -119,11 +127,12 @@ their synchronizers has no Liberty arc and comes from the hand-off SDC; the
 SRAM branch of the clock tree is balanced at SS alone; LANES = 4 has only run
 the workload case.
 
-Open for release 1.2 (signoff/pending): rev B1's patch is placed but its
-changed nets are not yet routed clean with every other wire held, its hold
-round has not run, and rev B1 has no sign-off. The mutant draws on the
-patched RTL hit no coring logic. make signoff in its new form has not yet
-run on all four revisions from one clean checkout.
+Open for release 1.2 (signoff/pending): rev B1's round 1 is repaired but not
+yet routed, so rev B1 has no final database, sign-off, ECO check or hand-off.
+The mutant draws on the patched RTL hit no coring logic. make signoff has run
+rev A, rev B and rev C from one clean checkout with its steps side by side
+(run final-9), but not yet rev B1's layout steps, and `signoff run --release`
+has not passed on all four configurations.
 
 ## What is checked
 
