@@ -486,11 +486,12 @@ or model test below.
    ============================================  ========================================================
    limit stage as built at every edge (E1)       model tests test_select_at_every_edge and
                                                  test_select_random
-   routed timing of the limit stage (E1)         timing of the patched database at SS, run revb1-1
+   routed timing of the limit stage (E1)         timing of the patch placed (run revb1-1) and routed and
+                                                 extracted (run revb1-2) at SS
    no copy register changed (E2)                 cone list of eco/revb1_cones.py, run revb1-0
-   no base cell moved by the patch (E3)          scripts/check_eco.tcl (make check-eco-rev-b1)
+   no base cell moved by the patch (E3)          scripts/check_eco.tcl (make check-eco-rev-b1), not run yet
    thresholds follow the slot's stream (E4)      run streams with coring_streams and a stalling sink
-   equivalence with the reference netlist (E4)   equivalence check of signoff run
+   equivalence with the reference netlist (E4)   equivalence check of signoff run, not run yet
    CORING 0 gives rev B's output                 test_coring_zero_gives_rev_b, the released cases
                                                  regenerated unchanged, all twelve runs
    coring edges and extremes in the RTL          run registers, coring case on both streams

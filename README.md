@@ -24,7 +24,9 @@ revb-2) and `tamworth_dde_revc` (run revc-2), and every own check passed.
 release-a2, release-b2 and release-c). The figures below come from those
 runs. Later commits add rev B1, run make signoff's steps side by side, and
 extend scripts/check_eco.tcl and tests/lanes/run.sh. They leave the flow and
-ECO scripts of rev A, rev B and rev C as they were.
+ECO scripts of rev A, rev B and rev C as they were, but for the list of
+changed instances in eco/rounds.tcl's round report, which now also prints
+added cells (rev C's round adds none).
 
 Rev B1, the B stepping with detail coring, is being made as a functional ECO
 on rev B's routed database for release 1.2. It is not signed off: its patch
