@@ -380,6 +380,6 @@ grid and clock tree: new registers join existing leaf nets of their clock
 groups, and no clock buffer or gate is added, moved or resized. Only the nets
 whose pins change are routed again, with every other wire held. The patch
 routes clean with 1,913 nets rerouted (1,809 with changed pins and 104 that
-blocked them) and no other net changed (run revb1-2). Its timing round is not
-yet routed, and rev B1 has no hand-off views (run revb1-3). ``make
+blocked them) and no other net changed (run revb1-2). Its timing round still
+leaves one router marker, and rev B1 has no hand-off views (run revb1-3). ``make
 handoff-rev-b1`` builds them from rev B1's build once it is signed off.

@@ -72,7 +72,7 @@ something follow the table, one file each.
    revb1-1e    ECO patch   1000    +66.9     0         -23.4     --        --    10046.9   --
    revb1-1f    ECO patch   1000    +66.9     0         -23.4     --        1     10046.9   e229a1a
    revb1-2     ECO patch   1000    -47.1     -154.9    -16.4     --        0     10046.9   fbd015e
-   revb1-3     ECO round   1000    +21.7     0         +5.3      --        --    10048.0   68136f5
+   revb1-3     ECO round   1000    +21.7     0         +5.3      --        1     10048.0   68136f5
    final-9     final       1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
@@ -112,8 +112,8 @@ Records:
   routing of changed nets with every other wire held (revb1-1.rst)
 * revb1-2: rev B1's patch routed clean in three sessions, and its
   extracted timing (revb1-2.rst)
-* revb1-3: rev B1's round 1, repaired on global-route estimates, routing
-  not finished (revb1-3.rst)
+* revb1-3: rev B1's round 1, repaired on global-route estimates, routed
+  with 1 marker left (revb1-3.rst)
 * final-9: ``make signoff`` with its steps side by side from a clean
   checkout; rev A, rev B and rev C pass, rev B1's layout steps did not run
   (final-9.rst)

@@ -59,22 +59,34 @@ extracted parasitics, where the net reads 431 ps.
 
 .. table:: Routing sessions of round 1, run revb1-3
 
-   =======  ==========  ==========  ===================  ============  ========
-   Session  Nets freed  Iterations  Markers             Nets named    Time
-   =======  ==========  ==========  ===================  ============  ========
-   1        0           8           4                    4             691 s
-   2        4           64          1 after the 2nd,     --            running
-                                    1 to 8 up to the
-                                    49th
-   =======  ==========  ==========  ===================  ============  ========
+   =======  ==========  ==========  =======  ==========  ========  ===========
+   Session  Nets freed  Iterations  Markers  Nets named  Time      Peak memory
+   =======  ==========  ==========  =======  ==========  ========  ===========
+   1        0           8           4        4           691 s     11.9 GB
+   2        4           64          1        0           3,728 s   12.0 GB
+   =======  ==========  ==========  =======  ==========  ========  ===========
 
-Session 2 ran its iterations after the 17th slowly (four minutes or more
-each) while it kept between one and eight markers. That is why a later
-session of mk/rev_b1.mk now stops after its 32nd iteration.
+The second session reached one marker by its second iteration and then kept
+one to eight markers to the end. Its iterations after the 17th took four
+minutes or more each, so a later session of mk/rev_b1.mk now stops after its
+32nd iteration. The marker left is a spacing error between a changed net and
+the supply::
+
+   violation type: Metal Spacing
+       srcs: net:_46846_ net:VSS
+       bbox = (115.9050, 109.6030) - (115.9200, 109.6370) on Layer M3
+
+``_46846_`` is an input of ``u_regs.g861``, the decode driver that the round
+sized from OR4x1 to OR4x2, so its pins moved. No held net is in the marker,
+so the sessions stop: freeing held nets by name cannot clear it. Run
+revb1-1b had a marker of the same kind at the same place (``_46851_`` against
+VSS on M3 at x = 115.905), which went once neighbouring nets were freed. The
+next step is to free the held nets whose wires pass within a few tracks of a
+marker that names only changed nets and the supply.
 
 3 Not done
 ==========
 
-Round 1 has no routed database yet, so its extracted timing, its counts in
+Round 1 has no routed database, so its extracted timing, its counts in
 scripts/check_eco.tcl, the final views, rev B1's sign-off and its hand-off
 have not run.

@@ -30,8 +30,8 @@ added cells (rev C's round adds none).
 
 Rev B1, the B stepping with detail coring, is being made as a functional ECO
 on rev B's routed database for release 1.2. It is not signed off: its patch
-routes clean with only its changed nets rerouted, and its timing round has
-not finished routing (section "Rev B1"). Rev A, rev B and rev C stay as
+routes clean with only its changed nets rerouted, and its timing round still
+leaves one router marker (section "Rev B1"). Rev A, rev B and rev C stay as
 released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
 its steps side by side (run final-9), gave SIGNOFF PASS again for
 `tamworth_dde` (29 passed), `tamworth_dde_revb` (30) and `tamworth_dde_revc`
@@ -97,7 +97,7 @@ given below.
 | Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2) |
 | Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +134.2 ps with the patch routed and extracted (run revb1-2) |
 | Setup at SS and hold at FF after the patch | 0 ps or better | -47.1 ps (new threshold registers, copied cone unsized) and -16.4 ps (scan hops into new registers), extracted, so round 1 follows (run revb1-2) |
-| Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates; routing not finished (run revb1-3) |
+| Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates; its routing leaves 1 marker after two sessions, a spacing error on M3 between a changed net and VSS with no held net to free (run revb1-3) |
 | Frozen items against rev B | ports, pins, pin order, outline, clock tree, V7 to M9 | 10 of 10 on the patch's database, the 123 new registers listed as clock-tree exceptions (run revb1-2) |
 | Sign-off | SIGNOFF PASS | not run: round 1 has no routed database |
 
@@ -129,8 +129,9 @@ their synchronizers has no Liberty arc and comes from the hand-off SDC; the
 SRAM branch of the clock tree is balanced at SS alone; LANES = 4 has only run
 the workload case.
 
-Open for release 1.2 (signoff/pending): rev B1's round 1 is repaired but not
-yet routed, so rev B1 has no final database, sign-off, ECO check or hand-off.
+Open for release 1.2 (signoff/pending): rev B1's round 1 is repaired, but its
+routing leaves one marker, so rev B1 has no final database, sign-off, ECO
+check or hand-off.
 The mutant draws on the patched RTL hit no coring logic. make signoff has run
 rev A, rev B and rev C from one clean checkout with its steps side by side
 (run final-9), but not yet rev B1's layout steps, and `signoff run --release`
