@@ -81,8 +81,20 @@ instances: 50 resized, 45 Vt swapped, 8 moved, 6 removed), and its ECO check
 counted 50,580 nets with changed wires. The hand-off of each revision passed
 its model comparison (1,856 figures within 2.0 ps, 12 explained).
 
-2 Not done
+2 Release runs
+==============
+
+``signoff run --release`` ran in the same build on rev A's and rev C's
+configurations (runs release-a3 and release-c2), side by side with four
+threads each, and both passed::
+
+   SIGNOFF PASS tamworth_dde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tamworth_dde_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+3 Not done
 ==========
 
 Rev B1's patch, round, final views, sign-off, ECO check, scan shift
-simulation, target check and hand-off did not run in this build.
+simulation, target check and hand-off did not run in this build, and
+``signoff run --release`` did not run on rev B's and rev B1's
+configurations.

@@ -35,8 +35,9 @@ leaves one router marker (section "Rev B1"). Rev A, rev B and rev C stay as
 released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
 its steps side by side (run final-9), gave SIGNOFF PASS again for
 `tamworth_dde` (29 passed), `tamworth_dde_revb` (30) and `tamworth_dde_revc`
-(30) with the figures below, and every own step of the three passed. Rev
-B1's layout steps did not run in it.
+(30) with the figures below, and every own step of the three passed.
+`signoff run --release` then passed on rev A and rev C in that build (runs
+release-a3 and release-c2). Rev B1's layout steps did not run in it.
 
 The RTL is frozen: rtl/ as of commit 27ccf6f (runs/freeze.rst). Rev B1's
 changes to the RTL, model, case generator and bench are patches in eco/ that
@@ -135,7 +136,7 @@ check or hand-off.
 The mutant draws on the patched RTL hit no coring logic. make signoff has run
 rev A, rev B and rev C from one clean checkout with its steps side by side
 (run final-9), but not yet rev B1's layout steps, and `signoff run --release`
-has not passed on all four configurations.
+has passed on rev A and rev C of that build but not run on rev B and rev B1.
 
 ## What is checked
 
@@ -151,7 +152,8 @@ has not passed on all four configurations.
   patched copy with `signoff run --only design,bench` of its configuration.
   With rev B1 added, .ci/run passed on clean clones of commits 0d45e28 and
   e229a1a in 38 and 31 minutes at eight threads, while a make signoff and a
-  routing trial shared the 15-core machine.
+  routing trial shared the 15-core machine, and on a clean clone of commit
+  69a43b9 in 34 minutes beside two release runs.
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
