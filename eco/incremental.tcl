@@ -167,7 +167,8 @@ proc clear_pin_access {} {
 # session routes once. The nets in free, a dict of name and reason, are
 # routed with the changed ones. The result holds the nets freed and the
 # nets that the next session must free: held nets in a router marker,
-# and the nets of pins without an access point (DRT-1231).
+# the nets of pins without an access point (DRT-1231), or, when the
+# markers name no held net, the held nets beside them.
 proc route_free_nets {drc_file log_file {free {}}} {
     set store [odb::dbBlock_create [block] held_wires]
     set held  {}
@@ -229,7 +230,73 @@ proc route_free_nets {drc_file log_file {free {}}} {
         [odb::dbWire_create $net] append [$copy getWire]
     }
     odb::dbBlock_destroy $store
+    if {!$status && [dict size $wanted] == 0} {
+        set wanted [marker_neighbours $drc_file [dict keys $held]]
+    }
     return [dict create freed $freed wanted $wanted status $status]
+}
+
+# A marker that names no held net lies between routed nets and fixed
+# shapes such as a supply via, and the router found no way round it
+# with the held wires beside it fixed. The next session frees the held
+# nets with a wire shape within ECO_MARKER_MARGIN (0.3 um, about eight
+# tracks of M2 or M3) of such a marker, so that the router can move
+# them aside as well.
+proc marker_neighbours {drc_file held} {
+    set margin 0.3
+    if {[info exists ::env(ECO_MARKER_MARGIN)] && $::env(ECO_MARKER_MARGIN) ne ""} {
+        set margin $::env(ECO_MARKER_MARGIN)
+    }
+    set dbu    [[block] getDbUnitsPerMicron]
+    set reach  [expr {round($margin * $dbu)}]
+    set boxes  {}
+    foreach marker [router_marker_list $drc_file] {
+        lassign $marker sources layer x0 y0 x1 y1
+        set named 0
+        foreach source $sources {
+            if {$source in $held} {
+                set named 1
+            }
+        }
+        if {$named} {
+            continue
+        }
+        lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+            [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}] \
+            "[join $sources {, }] on $layer"]
+    }
+    set wanted {}
+    if {[llength $boxes] == 0} {
+        return $wanted
+    }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach name $held {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $paths begin [$net getWire]
+        set near ""
+        while {$near eq "" && [$paths getNextPath $path]} {
+            while {$near eq "" && [$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                foreach box $boxes {
+                    lassign $box bx0 by0 bx1 by1 what
+                    if {[$shape xMax] >= $bx0 && [$shape xMin] <= $bx1 \
+                            && [$shape yMax] >= $by0 && [$shape yMin] <= $by1} {
+                        set near $what
+                        break
+                    }
+                }
+            }
+        }
+        if {$near ne ""} {
+            dict set wanted $name "its held wire was within $margin um of a router marker between $near"
+        }
+    }
+    return $wanted
 }
 
 # The free list of a session, "net reason" a line, and the next one,
@@ -298,6 +365,35 @@ proc marker_nets {drc_file} {
     }
     close $file
     return $nets
+}
+
+# Each router marker as its sources (net names, the supply nets among
+# them), layer and box in microns
+proc router_marker_list {drc_file} {
+    set markers {}
+    if {![file exists $drc_file]} {
+        return $markers
+    }
+    set file [open $drc_file]
+    set sources {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> list]} {
+            set sources {}
+            foreach source [split [string trim $list] " "] {
+                if {[regsub {^net:} $source {} source]} {
+                    lappend sources $source
+                }
+            }
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $sources $layer $x0 $y0 $x1 $y1]
+        } elseif {[regexp {^\s*bbox} $line]} {
+            close $file
+            error "router report $drc_file: unparsed marker line: $line"
+        }
+    }
+    close $file
+    return $markers
 }
 
 # Router markers in its report
