@@ -28,9 +28,10 @@ export YOSYS_MAX_THREADS := $(THREADS)
 
 OPENROAD       := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Detailed routes of ECO rounds take up to 26 GB each, so make signoff's
-# side-by-side steps run them one at a time
-ROUTE_LOCK     := build/route.lock
+# Detailed routes of ECO rounds take up to 27 GB each, so make signoff's
+# side-by-side steps start one when the peaks of the routes running fit
+# in the machine's memory (flow/scripts/route_slot.sh)
+ROUTE_SLOT     := bash flow/scripts/route_slot.sh build/route.slots
 TIMED           = /usr/bin/time -f "%e s, %M kB" -o $(LOGS)/$(basename $(@F)).time
 LIBRARY        := flow/lib/platform.tcl flow/lib/openroad.tcl flow/$(DESIGN)/setup.tcl
 

@@ -84,6 +84,13 @@ $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 REV_B1_FIRST_ITERATIONS := 8
 REV_B1_LATER_ITERATIONS := 32
 
+# The sessions run at six threads, at which the patch and round 1 were
+# measured (runs revb1-2 and revb1-3) and repeat exactly, whatever
+# THREADS the other steps take. The third argument of the sessions is
+# the peak memory in GB that a session reserves.
+REV_B1_THREADS    := 6
+REV_B1_OPENROAD   := openroad -no_init -no_splash -threads $(REV_B1_THREADS) -exit
+
 define rev_b1_sessions
 	@mkdir -p $(REV_B1_LOGS)
 	rm -f $(REV_B1_BUILD)/reports/$(1)_free_*.txt $(REV_B1_BUILD)/reports/$(1)_session_*
@@ -94,9 +101,9 @@ define rev_b1_sessions
 	    test $$session -gt 1 || { free=""; iterations=$(REV_B1_FIRST_ITERATIONS); }; \
 	    status=0; \
 	    $(REV_B1_RUN) ECO_SESSION=$$session ECO_ROUTE_ITERATIONS=$$iterations \
-	        ECO_FREE_NETS=$$free ECO_FREE_NEXT=$$next $(2) flock $(ROUTE_LOCK) \
+	        ECO_FREE_NETS=$$free ECO_FREE_NEXT=$$next $(2) $(ROUTE_SLOT) $(3) \
 	        /usr/bin/time -f "%e s, %M kB" -o $(REV_B1_LOGS)/$(1)_session_$$session.time \
-	        $(OPENROAD) eco/$(1).tcl > $(REV_B1_LOGS)/$(1)_session_$$session.log 2>&1 || status=$$?; \
+	        $(REV_B1_OPENROAD) eco/$(1).tcl > $(REV_B1_LOGS)/$(1)_session_$$session.log 2>&1 || status=$$?; \
 	    for kind in .txt _drc.rpt; do \
 	        if [ -f $(REV_B1_BUILD)/reports/$(1)$$kind ]; then \
 	            cp $(REV_B1_BUILD)/reports/$(1)$$kind $(REV_B1_BUILD)/reports/$(1)_session_$$session$$kind; \
@@ -110,14 +117,14 @@ define rev_b1_sessions
 endef
 
 $(REV_B1_BUILD)/revb1_patch.odb: $(REV_B1_STAMPS)/revb1_patch
-	$(call rev_b1_sessions,revb1_patch,ECO_START=$(REV_B_BUILD)/6_final ECO_EDITS=$(REV_B1_BUILD)/revb1_edits.txt ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt)
+	$(call rev_b1_sessions,revb1_patch,ECO_START=$(REV_B_BUILD)/6_final ECO_EDITS=$(REV_B1_BUILD)/revb1_edits.txt ECO_CHAINS=$(REV_A_BUILD)/reports/scan_chains.txt,18)
 
 # Round 1 reads the patch's database and parasitics
 $(REV_B1_STAMPS)/revb1_round_1: $(REV_B1_BUILD)/revb1_patch.odb FORCE
 	$(call stamp,$(REV_B1_PERIOD_PS),$< $(REV_B1_BUILD)/revb1_patch.spef eco/revb1_round_1.tcl $(REV_B1_ECO_FILES))
 
 $(REV_B1_BUILD)/revb1_round_1.odb: $(REV_B1_STAMPS)/revb1_round_1
-	$(call rev_b1_sessions,revb1_round_1,ECO_START=$(REV_B1_BUILD)/revb1_patch)
+	$(call rev_b1_sessions,revb1_round_1,ECO_START=$(REV_B1_BUILD)/revb1_patch,13)
 
 # ==============================================================
 # Final views and reports

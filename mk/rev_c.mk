@@ -28,7 +28,7 @@ $(REV_C_STAMPS)/revc_round_1: $(REV_B_BUILD)/6_final.odb FORCE
 
 $(REV_C_BUILD)/revc_round_1.odb: $(REV_C_STAMPS)/revc_round_1
 	@mkdir -p $(REV_C_LOGS)
-	$(REV_C_RUN) ECO_START=$(REV_B_BUILD)/6_final flock $(ROUTE_LOCK) \
+	$(REV_C_RUN) ECO_START=$(REV_B_BUILD)/6_final $(ROUTE_SLOT) 27 \
 	    $(REV_C_TIMED) $(OPENROAD) eco/revc_round_1.tcl 2>&1 | tee $(REV_C_LOGS)/revc_round_1.log > /dev/null
 
 # Failing endpoints by class on rev B's database, before the rounds

@@ -47,6 +47,15 @@ define step
 	else echo "== $(notdir $(basename $@)) FAILED $$(date +%T), see $(basename $@).log"; fi
 endef
 
+# Rev C's round (26.8 GB) and rev B1's patch sessions (up to 17.0 GB)
+# do not fit side by side, and rev B1's patch and round lie on the
+# longest path of the run, so under make signoff rev C's round starts
+# after the patch and then runs beside rev B1's round (12.0 GB). A
+# failed patch therefore leaves rev C's sign-off not run as well.
+ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
+$(REV_C_BUILD)/revc_round_1.odb: | $(REV_B1_BUILD)/revb1_patch.odb
+endif
+
 # ==============================================================
 # Rev A
 # ==============================================================
