@@ -7,19 +7,27 @@ CI_FLOORPLAN    ?= build/$(DESIGN)/2_floorplan.odb
 CI_PLACED       ?= build/$(DESIGN)/3_1_place_gp.odb
 CI_OPENROAD     ?= openroad -no_init -no_splash -exit
 
-.PHONY: ci ci-model ci-signoff ci-checks ci-scan ci-early check-targets
+.PHONY: ci ci-design ci-layout ci-model ci-signoff ci-checks ci-scan ci-early check-targets
 
-# Steps run in this order whatever -j says, and the first failure stops
-# the rest.
+# Two lines of steps run side by side: the design and bench checks, and
+# the flow to global placement with the checks on its result. Within a
+# line the steps run in this order and the first failure stops the rest
+# of it; ci fails if either line fails. Each line's output is printed
+# whole when it ends.
 ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-design ci-layout
+
+ci-design:
 	$(MAKE) --no-print-directory ci-model
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory ci-rev-b1
+
+ci-layout:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory ci-scan
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory check-targets
-	$(MAKE) --no-print-directory ci-rev-b1
 
 ci-model:
 	python3 -m unittest model.test_model
@@ -38,7 +46,7 @@ ci-scan:
 
 ci-early:
 	@test -f $(CI_PLACED) || { echo "ci-early: $(CI_PLACED) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED) --out build/signoff/$(DESIGN)_early
 
 check-targets:
 	@test -f $(CI_FLOORPLAN) || { echo "check-targets: $(CI_FLOORPLAN) is missing"; exit 1; }
