@@ -7,7 +7,7 @@ REV_B1_CONFIG     ?= signoff/$(DESIGN)_revb1.toml
 REV_B1_PERIOD_PS  := 1000
 REV_B1_SOURCE     := $(REV_B1_BUILD)/src
 REV_B1_PATCHES    := eco/revb1_rtl.patch eco/revb1_model.patch eco/revb1_tb.patch
-REV_B1_ROUNDS     := revb1_patch revb1_round_1
+REV_B1_ROUNDS     := revb1_patch revb1_round_1 revb1_round_2
 REV_B1_LAST_ROUND := $(lastword $(REV_B1_ROUNDS))
 REV_B1_LOGS       := $(REV_B1_BUILD)/logs
 REV_B1_STAMPS     := $(REV_B1_BUILD)/stamps
@@ -125,6 +125,13 @@ $(REV_B1_STAMPS)/revb1_round_1: $(REV_B1_BUILD)/revb1_patch.odb FORCE
 
 $(REV_B1_BUILD)/revb1_round_1.odb: $(REV_B1_STAMPS)/revb1_round_1
 	$(call rev_b1_sessions,revb1_round_1,ECO_START=$(REV_B1_BUILD)/revb1_patch,13)
+
+# Round 2 reads round 1's database and parasitics
+$(REV_B1_STAMPS)/revb1_round_2: $(REV_B1_BUILD)/revb1_round_1.odb FORCE
+	$(call stamp,$(REV_B1_PERIOD_PS),$< $(REV_B1_BUILD)/revb1_round_1.spef eco/revb1_round_2.tcl $(REV_B1_ECO_FILES))
+
+$(REV_B1_BUILD)/revb1_round_2.odb: $(REV_B1_STAMPS)/revb1_round_2
+	$(call rev_b1_sessions,revb1_round_2,ECO_START=$(REV_B1_BUILD)/revb1_round_1,13)
 
 # ==============================================================
 # Final views and reports
