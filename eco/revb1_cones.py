@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import random
 import re
 import sys
@@ -19,12 +20,6 @@ MASK = (1 << PATTERNS) - 1
 # many patterns, since a new state can show only on a rare input, such
 # as a read of a new address
 DEEP_PATTERNS = 1 << 20
-
-# A reference net is mapped onto an existing net of the same signature
-# only if both values occur in at least this many patterns. Rare
-# functions (address decodes, counter compares) can agree on every
-# random pattern and still differ, so they are copied instead.
-MIN_BIAS = PATTERNS // 128
 
 HELD_LOW = {"scan_en", "scan_mode"}
 FLOP = re.compile(r"^(DFFHQN|DFFASRHQN|SDFH)x\d+_ASAP7_75t_(L|SL|R)$")
@@ -425,16 +420,114 @@ class Design:
 
 
 # ==============================================================
+# Structure
+# ==============================================================
+
+# Two nets are the same signal when their logic is the same structure
+# over the same registers, ports and macro pins, which holds whatever
+# the inputs: equal random signatures do not prove it (a compare of
+# greater against greater-or-equal differs only where both words are
+# equal). Buffers and hold cells pass their input's structure on, the
+# size and Vt of a cell do not count, and the inputs of a cell of up
+# to five inputs are taken in the order that gives the least truth
+# table, so that like pins swapped still match.
+MAX_PERMUTED = 5
+
+
+class Structure:
+    def __init__(self, design, table):
+        self.design = design
+        self.table = table
+        self.ids = {}
+        self.depth = {}
+        self.port_ids = table.setdefault(("port ids",), set())
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def function_key(self, master, pin):
+        cache = self.table.setdefault(("functions",), {})
+        if (master, pin) in cache:
+            return cache[(master, pin)]
+        inputs = self.design.cells[master]["inputs"]
+        count = len(inputs)
+        size = 1 << count
+        mask = (1 << size) - 1
+        words = []
+        for index in range(count):
+            word = 0
+            for row in range(size):
+                if (row >> index) & 1:
+                    word |= 1 << row
+            words.append(word)
+        function = compile_function(self.design.cells[master]["outputs"][pin], inputs)
+        orders = [tuple(range(count))]
+        if count <= MAX_PERMUTED:
+            orders = list(itertools.permutations(range(count)))
+        forms = []
+        for order in orders:
+            table = function([words[order.index(i)] for i in range(count)], mask)
+            forms.append((table, order))
+        cache[(master, pin)] = (count, forms)
+        return cache[(master, pin)]
+
+    def net_id(self, net):
+        design = self.design
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.ids:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                self.ids[current] = self.intern(("const", current[-1]))
+                self.depth[current] = 0
+                stack.pop()
+                continue
+            if current not in design.driver:
+                if current in HELD_LOW:
+                    self.ids[current] = self.intern(("const", "0"))
+                else:
+                    self.ids[current] = self.intern(("port", current))
+                    self.port_ids.add(self.ids[current])
+                self.depth[current] = 0
+                stack.pop()
+                continue
+            name, pin = design.driver[current]
+            master, _pins = design.netlist.insts[name]
+            kind = design.kind[name]
+            if kind in ("flop", "macro", "gate"):
+                self.ids[current] = self.intern((kind, name, pin))
+                self.depth[current] = 0
+                stack.pop()
+                continue
+            inputs = design.cells[master]["inputs"]
+            sources = [design.pin_net(name, p) for p in inputs]
+            pending = [n for n in sources if n is not None and n not in self.ids]
+            if pending:
+                stack.extend(pending)
+                continue
+            children = [self.ids[n] if n is not None else self.intern(("open",)) for n in sources]
+            if design.cells[master]["outputs"][pin] in inputs and len(inputs) == 1:
+                # a buffer or hold cell
+                self.ids[current] = children[0]
+                self.depth[current] = self.depth.get(sources[0], 0) + 1
+                stack.pop()
+                continue
+            count, forms = self.function_key(master, pin)
+            key = min((table, tuple(children[i] for i in order)) for table, order in forms)
+            self.ids[current] = self.intern(("cell", count) + key)
+            self.depth[current] = 0
+            stack.pop()
+        return self.ids[net]
+
+
+# ==============================================================
 # Cones
 # ==============================================================
 
 def unit_of(name):
     return name.split(".", 1)[0] if "." in name else "top"
-
-
-def balanced(signature):
-    ones = bin(signature).count("1")
-    return MIN_BIAS <= ones <= PATTERNS - MIN_BIAS
 
 
 def main():
@@ -505,31 +598,38 @@ def main():
         report.close()
         sys.exit(f"revb1_cones: only registers may change or be new, not {unsupported[:5]}")
 
-    # Existing nets by signature, for reuse. Clock nets and the nets of
-    # registers that the patch rewires are left out.
+    # Existing nets by structure, for reuse. Clock nets are left out. Of
+    # the nets of one structure the one that the logic drives is taken,
+    # not one behind a buffer or hold cell, but a port's is the output
+    # of its port buffer, so that no new cell loads a port directly.
     changed_registers = {k[4:] for k in changed}
-    reusable = {}
+    table = {}
+    reference_structure = Structure(reference, table)
+    base_structure = Structure(base, table)
     clock_nets = set()
     for name, kind in base.kind.items():
         if kind in ("flop", "gate", "macro"):
             for pin, net in base.netlist.insts[name][1].items():
                 if re.search(r"CLK|clk", pin):
                     clock_nets.add(base.netlist.resolve(net))
-    for net in list(base.driver):
-        if net in clock_nets or net.startswith("1'b"):
+    reusable = {}
+    for net in list(base.driver) + sorted(base.netlist.inputs):
+        if net in clock_nets or net.startswith("1'b") or net in HELD_LOW:
             continue
-        driver, _pin = base.driver[net]
-        if base.kind[driver] not in ("logic", "flop", "macro"):
+        if net in base.driver and base.kind[base.driver[net][0]] not in ("logic", "flop", "macro"):
             continue
-        signature = base.value(net)
-        if not balanced(signature):
-            continue
-        # Prefer the net nearest the logic that forms it, not one behind
-        # a buffer or hold cell
-        master = base.netlist.insts[driver][0]
-        rank = 1 if master.startswith(("BUF", "HB")) else 0
-        if signature not in reusable or rank < reusable[signature][0]:
-            reusable[signature] = (rank, net)
+        identity = base_structure.net_id(net)
+        depth = base_structure.depth[net]
+        if net not in base.driver:
+            rank = (2, 0, net)
+        elif depth == 0:
+            rank = (0, 0, net)
+        elif depth == 1 and identity in base_structure.port_ids:
+            rank = (1, 0, net)
+        else:
+            rank = (3, depth, net)
+        if identity not in reusable or rank < reusable[identity][0]:
+            reusable[identity] = (rank, net)
 
     # The patch rewires data only: a changed register keeps its clock
     # group, and a new one joins a group that the base has
@@ -563,7 +663,8 @@ def main():
                 continue
             if current not in reference.driver:
                 if current in reference.netlist.inputs:
-                    mapping[current] = ("net", current)
+                    identity = reference_structure.net_id(current)
+                    mapping[current] = ("net", reusable[identity][1] if identity in reusable else current)
                     stack.pop()
                     continue
                 sys.exit(f"revb1_cones: reference net {current} has no driver")
@@ -584,9 +685,9 @@ def main():
                 continue
             if kind == "gate":
                 sys.exit(f"revb1_cones: data net {current} comes from clock gate {name}")
-            signature = reference.value(current)
-            if balanced(signature) and signature in reusable:
-                mapping[current] = ("net", reusable[signature][1])
+            identity = reference_structure.net_id(current)
+            if identity in reusable:
+                mapping[current] = ("net", reusable[identity][1])
                 stack.pop()
                 continue
             master, pins = reference.netlist.insts[name]

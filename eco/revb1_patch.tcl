@@ -285,7 +285,9 @@ check_placement -verbose
 
 # A new register joins the clock net of its group, the leaf of that
 # group's tree nearest to it. The tree is walked from the gate's
-# output, or from the clock port, through buffers and inverters.
+# output, or from the clock port, through buffers and inverters. A leaf
+# net that gains a register has changed pins and is routed again; the
+# tree's cells and every other clock net keep their places and wires.
 proc clock_leaves {group} {
     set gate [find_inst $group]
     if {$gate ne "NULL"} {
@@ -394,6 +396,7 @@ dict for {name group} $groups {
         error "clock group $group of $name has no leaf"
     }
     [$inst findITerm CLK] connect $leaf
+    touch $leaf
     lappend clock_joins [list [plain_name $name] $group [$leaf getName]]
     set enable [nearest_net $enable_nets SE $inst]
     if {$enable eq "NULL"} {
