@@ -200,7 +200,24 @@ proc route_free_nets {drc_file log_file {free {}}} {
         -verbose 1} message]
     utl::teeFileEnd
 
+    set routed {}
+    foreach net [[block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $held [$net getName]]} {
+            lappend routed [$net getName]
+        }
+    }
+    dict for {name copy} $held {
+        set net [[block] findNet $name]
+        release_net $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        [odb::dbWire_create $net] append [$copy getWire]
+    }
+    odb::dbBlock_destroy $store
+
     set wanted {}
+    set checked 0
     if {$status} {
         set file [open $log_file]
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
@@ -219,21 +236,89 @@ proc route_free_nets {drc_file log_file {free {}}} {
                 dict set wanted [$net getName] "its held wire was in a router marker"
             }
         }
-    }
-
-    dict for {name copy} $held {
-        set net [[block] findNet $name]
-        release_net $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set checked [check_routed_tiles $routed $drc_file]
+        foreach source [marker_nets $drc_file.check] {
+            set net [[block] findNet $source]
+            if {$net ne "NULL" && [dict exists $held [$net getName]] && ![dict exists $wanted $source]} {
+                dict set wanted [$net getName] "its held wire was in a marker of the check after routing"
+            }
         }
-        [odb::dbWire_create $net] append [$copy getWire]
+        if {[dict size $wanted] == 0} {
+            set wanted [marker_neighbours $drc_file [dict keys $held]]
+        }
     }
-    odb::dbBlock_destroy $store
-    if {!$status && [dict size $wanted] == 0} {
-        set wanted [marker_neighbours $drc_file [dict keys $held]]
+    return [dict create freed $freed wanted $wanted status $status checked $checked]
+}
+
+# The router sees the held wires as fixed special wiring, against which
+# it does not apply every rule (corner spacing and end-of-line rules
+# among them), and it reports no conflict between two fixed shapes, such
+# as a held wire across a new cell's pins. So once the held nets have
+# their wires back, the router's own checker runs over each tile of
+# ECO_CHECK_TILE (40 um) that a routed net's wire reaches, and its
+# markers are added to the router's report. Returns their number.
+proc check_routed_tiles {routed drc_file} {
+    set size 40.0
+    if {[info exists ::env(ECO_CHECK_TILE)] && $::env(ECO_CHECK_TILE) ne ""} {
+        set size $::env(ECO_CHECK_TILE)
     }
-    return [dict create freed $freed wanted $wanted status $status]
+    set dbu  [[block] getDbUnitsPerMicron]
+    set die  [[block] getDieArea]
+    set step [expr {round($size * $dbu)}]
+    set tiles {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach name $routed {
+        set net [[block] findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                set x0 [expr {([$shape xMin] - [$die xMin] - $dbu) / $step}]
+                set x1 [expr {([$shape xMax] - [$die xMin] + $dbu) / $step}]
+                set y0 [expr {([$shape yMin] - [$die yMin] - $dbu) / $step}]
+                set y1 [expr {([$shape yMax] - [$die yMin] + $dbu) / $step}]
+                for {set x [expr {max($x0, 0)}]} {$x <= $x1} {incr x} {
+                    for {set y [expr {max($y0, 0)}]} {$y <= $y1} {incr y} {
+                        dict set tiles "$x $y" 1
+                    }
+                }
+            }
+        }
+    }
+    set out [open $drc_file.check w]
+    set markers 0
+    foreach tile [lsort -dictionary [dict keys $tiles]] {
+        lassign $tile x y
+        set box [list [expr {[$die xMin] + $x * $step}] [expr {[$die yMin] + $y * $step}] \
+            [expr {min([$die xMin] + ($x + 1) * $step, [$die xMax])}] \
+            [expr {min([$die yMin] + ($y + 1) * $step, [$die yMax])}]]
+        set report $drc_file.tile
+        file delete $report
+        drt::check_drc -box $box -output_file $report -marker_name eco_check
+        if {![file exists $report]} {
+            close $out
+            error "the router's checker wrote no report for tile $box"
+        }
+        set file [open $report]
+        set text [read $file]
+        close $file
+        puts -nonewline $out $text
+        incr markers [regexp -all -line {^\s*violation type:} $text]
+    }
+    close $out
+    file delete $drc_file.tile
+    puts "check_routed_tiles: [dict size $tiles] tiles of $size um, $markers markers"
+    set file [open $drc_file a]
+    set check [open $drc_file.check]
+    puts -nonewline $file [read $check]
+    close $check
+    close $file
+    return $markers
 }
 
 # A marker that names no held net lies between routed nets and fixed

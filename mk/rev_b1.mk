@@ -73,8 +73,11 @@ $(REV_B1_STAMPS)/revb1_patch: $(REV_B1_BUILD)/revb1_edits.txt FORCE
 	$(call stamp,$(REV_B1_PERIOD_PS),$< $(REV_B_BUILD)/6_final.odb $(REV_B_BUILD)/6_final.spef $(REV_A_BUILD)/reports/scan_chains.txt eco/revb1_patch.tcl $(REV_B1_ECO_FILES))
 
 # Routing sessions of the patch or a round. A session that leaves
-# markers names the held nets in them, and the next session frees
-# those ahead of its one global route. Each session's report, router
+# markers, the router's or those of the router's checker run on the
+# tiles that the routed nets reach once the held wires are back, names
+# the held nets in them (or beside a marker that names none), and the
+# next session frees those ahead of its one global route; six sessions
+# at most. Each session's report, router
 # report and log are kept under its number. The first session only
 # finds the held wires that block new pins: its markers settle by the
 # sixth iteration (run revb1-1b), so it stops after the eighth. A later
@@ -94,7 +97,7 @@ REV_B1_OPENROAD   := openroad -no_init -no_splash -threads $(REV_B1_THREADS) -ex
 define rev_b1_sessions
 	@mkdir -p $(REV_B1_LOGS)
 	rm -f $(REV_B1_BUILD)/reports/$(1)_free_*.txt $(REV_B1_BUILD)/reports/$(1)_session_*
-	for session in 1 2 3 4; do \
+	for session in 1 2 3 4 5 6; do \
 	    free=$(REV_B1_BUILD)/reports/$(1)_free_$$session.txt; \
 	    next=$(REV_B1_BUILD)/reports/$(1)_free_$$((session + 1)).txt; \
 	    iterations=$(REV_B1_LATER_ITERATIONS); \
@@ -113,7 +116,7 @@ define rev_b1_sessions
 	    if [ $$status -eq 0 ]; then exit 0; fi; \
 	    if [ ! -s $$next ]; then echo "$(1): session $$session failed, see $(REV_B1_LOGS)/$(1).log"; exit 1; fi; \
 	done; \
-	echo "$(1): four routing sessions left markers"; exit 1
+	echo "$(1): six routing sessions left markers"; exit 1
 endef
 
 $(REV_B1_BUILD)/revb1_patch.odb: $(REV_B1_STAMPS)/revb1_patch
