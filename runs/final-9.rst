@@ -91,10 +91,15 @@ threads each, and both passed::
    SIGNOFF PASS tamworth_dde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS tamworth_dde_revc: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Later, in the same build and with the same commit's configuration, it ran on
+rev B's configuration with six threads (run release-b3) and passed, with
+setup +5.5 ps at SS, hold +7.6 ps at FF and 151.3 mW, rev B's figures::
+
+   SIGNOFF PASS tamworth_dde_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 3 Not done
 ==========
 
 Rev B1's patch, round, final views, sign-off, ECO check, scan shift
 simulation, target check and hand-off did not run in this build, and
-``signoff run --release`` did not run on rev B's and rev B1's
-configurations.
+``signoff run --release`` did not run on rev B1's configuration.

@@ -73,9 +73,11 @@ something follow the table, one file each.
    revb1-1f    ECO patch   1000    +66.9     0         -23.4     --        1     10046.9   e229a1a
    revb1-2     ECO patch   1000    -47.1     -154.9    -16.4     --        0     10046.9   fbd015e
    revb1-3     ECO round   1000    +21.7     0         +5.3      --        1     10048.0   68136f5
+   revb1-4     sign-off    1000    +37.7     0         +1.3      --        677   10048.0   11eac91
    final-9     final       1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-a3  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-c2  sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    fbd015e
+   release-b3  sign-off    1000    +5.5      0         +7.6      0         0     9903.5    fbd015e
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -116,8 +118,11 @@ Records:
   extracted timing (revb1-2.rst)
 * revb1-3: rev B1's round 1, repaired on global-route estimates, routed
   with 1 marker left (revb1-3.rst)
-* final-9, release-a3 and release-c2: ``make signoff`` with its steps side
-  by side from a clean checkout, where rev A, rev B and rev C pass and rev
-  B1's layout steps did not run, and the release runs of rev A and rev C in
-  that build (final-9.rst)
+* revb1-4: rev B1's round 1 routed clean, round 2 on a scan hop, and the
+  first whole sign-off of rev B1, which failed on the patch's logic and
+  routing (revb1-4.rst)
+* final-9, release-a3, release-c2 and release-b3: ``make signoff`` with its
+  steps side by side from a clean checkout, where rev A, rev B and rev C
+  pass and rev B1's layout steps did not run, and the release runs of rev
+  A, rev C and rev B in that build (final-9.rst)
 * the RTL freeze of rev A (freeze.rst)

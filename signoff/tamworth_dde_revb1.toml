@@ -238,7 +238,7 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives each 
 # ==============================================================
 
 [power]
-workload = "test=workload +period_ns=1.0"
+workload = "test=workload,cases= +period_ns=1.0"
 
 # The chip grid feeds both supplies at the ends of their M9 straps on
 # the north and south edges, as the floorplan lays them out.
