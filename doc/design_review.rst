@@ -214,12 +214,16 @@ the faults H1 to H4, and the review of release 1.1 found H5.
    H5    medium    Every round routes every signal net again. Rev    A patch or round routes again only the nets   run revb1-1a: 150 nets
                    C's round changed 101 instances and then          whose pins changed, and holds every other     routed, no other net
                    rerouted every signal net but the clock's         routed net as fixed special wiring during     changed; run revb1-2: rev
-                   (69,542 nets in run revc-1, 50,112 in the         the route (eco/incremental.tcl). A held net   B1's patch routed clean
+                   (69,542 nets in run revc-1, 50,112 in the         the route (eco/incremental.tcl). A held net   B1's patch: 0 router marker
                    sign-off's nets_rerouted figure), so every metal  in a router marker, or whose pin finds no     with 1,809 changed and 104
                    mask and the parasitics of every net change for   access point (DRT-1231), is freed ahead of    freed nets and no other
                    101 cells. The worst hold endpoint at FF moved    the next routing session and named in the     net rerouted
                    from +7.6 to +6.5 ps, although the round never    report with its reason. Rev C stays as
-                   touched its cells.                                released.
+                   touched its cells.                                released. The router does not apply every     run revb1-4: the sign-off
+                                                                     rule against held wires, so each session      found 677 violations, 73
+                                                                     also runs the router's checker on the tiles   shorts and 17 opens; the
+                                                                     that its nets reach and frees the held nets   checker after each session
+                                                                     in its markers.                               is not yet proved
    ====  ========  ================================================  ============================================  ============================
 
 7 Rev B1 review

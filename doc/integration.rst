@@ -379,7 +379,8 @@ Rev B1 adds the CORING register of each bank and reads ID 0x0DDE0101
 grid and clock tree: new registers join existing leaf nets of their clock
 groups, and no clock buffer or gate is added, moved or resized. Only the nets
 whose pins change are routed again, with every other wire held. The patch
-routes clean with 1,913 nets rerouted (1,809 with changed pins and 104 that
-blocked them) and no other net changed (run revb1-2). Its timing round still
-leaves one router marker, and rev B1 has no hand-off views (run revb1-3). ``make
-handoff-rev-b1`` builds them from rev B1's build once it is signed off.
+routes with 1,913 nets rerouted (1,809 with changed pins and 104 that
+blocked them) and no other net changed (run revb1-2). Rev B1's first whole
+chain failed its sign-off (run revb1-4) on the patch's logic and routing,
+so rev B1 has no released views yet. ``make handoff-rev-b1`` builds them
+from rev B1's build once it is signed off.

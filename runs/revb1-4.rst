@@ -7,7 +7,7 @@ new round 2, the final views and the whole sign-off, in the development
 build, with the scripts of commit 11eac91 (the patch's database of run
 revb1-2 was kept, its scripts having changed only in procedures that the
 patch does not call). Routing sessions ran at six threads. It is the first
-run of rev B1 to reach `signoff run`, and the sign-off failed: the patch's
+run of rev B1 to reach ``signoff run``, and the sign-off failed: the patch's
 logic and its routing have faults that the project's own checks had not
 seen. Those faults are fixed in the scripts of commits ffc7bed and 86b732d,
 and the chain is being run again.
@@ -62,7 +62,7 @@ simulation passed through all 16 chains; the target check and the SLVT
 share (76 cells, 0.11%) passed; the hand-off's model comparison gave 1,856
 figures within 2.0 ps.
 
-`signoff run signoff/tamworth_dde_revb1.toml` gave
+``signoff run signoff/tamworth_dde_revb1.toml`` gave
 ``SIGNOFF FAIL tamworth_dde_revb1 (not signed off): 19 passed; failed:
 gatesim, equiv, rtl, routing, power, ir, drc, lvs, parasitics, electrical,
 record``. Setup +37.7 ps and hold +1.3 ps (slack), 2,000 Mpixel/s and 42

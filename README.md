@@ -29,15 +29,21 @@ changed instances in eco/rounds.tcl's round report, which now also prints
 added cells (rev C's round adds none).
 
 Rev B1, the B stepping with detail coring, is being made as a functional ECO
-on rev B's routed database for release 1.2. It is not signed off: its patch
-routes clean with only its changed nets rerouted, and its timing round still
-leaves one router marker (section "Rev B1"). Rev A, rev B and rev C stay as
-released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
+on rev B's routed database for release 1.2. It is not signed off. Its first
+whole chain (patch, two timing rounds, final views) reached `signoff run`
+and failed (run revb1-4): the patch had mapped three read-decode nets and
+lane 0's limit compares onto existing nets that differ from them on rare
+inputs, had left the clock leaf nets of its new registers unrouted to them,
+had loaded seven input ports directly, and its routing of changed nets
+among held wires broke rules that the router does not apply against held
+wires. The scripts now fix each of these (section "Rev B1"), and rev B1's
+patch is being built again. Rev A, rev B and rev C stay as released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
 its steps side by side (run final-9), gave SIGNOFF PASS again for
 `tamworth_dde` (29 passed), `tamworth_dde_revb` (30) and `tamworth_dde_revc`
 (30) with the figures below, and every own step of the three passed.
-`signoff run --release` then passed on rev A and rev C in that build (runs
-release-a3 and release-c2). Rev B1's layout steps did not run in it.
+`signoff run --release` then passed on rev A, rev C and rev B in that build
+(runs release-a3, release-c2 and release-b3). Rev B1's layout steps did not
+run in it.
 
 The RTL is frozen: rtl/ as of commit 27ccf6f (runs/freeze.rst). Rev B1's
 changes to the RTL, model, case generator and bench are patches in eco/ that
@@ -93,14 +99,15 @@ given below.
 | Bench on the patched copy | BENCH PASS, 2 pixels a cycle, latency fixed, 44 cycles at most | 16 of 16 items, 1,920.1 Mpixel/s at 1.0416 ns (2,000.0 at 1.000 ns), 42 cycles (signoff --only design,bench, commit 6faf9a6) |
 | Coverage and mutants on the patched RTL | 90% lines and branches; 26 of 30 and 14 of 20 caught | passed; 30 of 30 and 20 of 20 caught (signoff --only coverage,mutants, commit 6faf9a6) |
 | Registers changed and added | no copy register among the changed | 49 changed (read data, PSLVERR, limit stage), 123 added (run revb1-0) |
-| Instances | 2,072 over the patch and its rounds | patch: 1,372 added (123 registers) and 306 removed, with base cells locked in its legalization (run revb1-2) |
+| Instances | 2,072 over the patch and its rounds | 1,720: patch 1,372 added (123 registers) and 306 removed with no base cell moved, round 1 54, round 2 1 (run revb1-4, scripts/check_eco.tcl); the corrected cone copy takes 1,306 cells where this patch took 1,249 (commit ffc7bed) |
 | Registers added, by clock group and chain | each on its RTL group's clock net, in the nearest chain of its domain | apb_pclk 24 and holding gate 24 in chain 15; shadow gate 24 and tone pipeline gate 51 in chains 9, 11, 12 and 13 (run revb1-2) |
-| Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2) |
+| Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2); 1,944 over the patch and both rounds (run revb1-4), but the sign-off found 677 rule violations and 73 shorts between held and new wires and cells, and 17 clock leaf nets open, so the patch is being routed again with the router's checker run after each session |
 | Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +134.2 ps with the patch routed and extracted (run revb1-2) |
 | Setup at SS and hold at FF after the patch | 0 ps or better | -47.1 ps (new threshold registers, copied cone unsized) and -16.4 ps (scan hops into new registers), extracted, so round 1 follows (run revb1-2) |
-| Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates; its routing leaves 1 marker after two sessions, a spacing error on M3 between a changed net and VSS with no held net to free (run revb1-3) |
+| Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates (run revb1-3); routed clean in a third session that freed the held nets beside the last marker; extracted, setup +37.7 ps at SS and hold -7.9 ps at FF on one scan hop (run revb1-4) |
+| Round 2 | hold met at FF | one HB2xp67 in front of the failing scan input, on extracted parasitics; 2 nets rerouted; setup +37.7 ps at SS, hold +1.3 ps at FF, extracted (run revb1-4) |
 | Frozen items against rev B | ports, pins, pin order, outline, clock tree, V7 to M9 | 10 of 10 on the patch's database, the 123 new registers listed as clock-tree exceptions (run revb1-2) |
-| Sign-off | SIGNOFF PASS | not run: round 1 has no routed database |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 passed; failed gatesim, equiv, rtl, routing, drc, lvs, parasitics, electrical (the faults above), power and IR (the workload's name), record (no row yet) (run revb1-4) |
 
 Rev C's round rerouted every signal net but the clock's (69,542 nets in run
 revc-1; the sign-off's nets_rerouted figure 50,112 in the release check of
@@ -130,13 +137,15 @@ their synchronizers has no Liberty arc and comes from the hand-off SDC; the
 SRAM branch of the clock tree is balanced at SS alone; LANES = 4 has only run
 the workload case.
 
-Open for release 1.2 (signoff/pending): rev B1's round 1 is repaired, but its
-routing leaves one marker, so rev B1 has no final database, sign-off, ECO
-check or hand-off.
-The mutant draws on the patched RTL hit no coring logic. make signoff has run
-rev A, rev B and rev C from one clean checkout with its steps side by side
-(run final-9), but not yet rev B1's layout steps, and `signoff run --release`
-has passed on rev A and rev C of that build but not run on rev B and rev B1.
+Open for release 1.2 (signoff/pending): rev B1 is not signed off. Its first
+whole chain failed the sign-off (run revb1-4); the patch, its rounds and the
+sign-off are being run again with the fixes. The project's random-pattern
+cone check (eco/revb1_cones.py --check) passed that wrong patch and is no
+proof; the sign-off's equivalence check is the one that counts. The mutant
+draws on the patched RTL hit no coring logic. make signoff has run rev A,
+rev B and rev C from one clean checkout with its steps side by side (run
+final-9), but not yet rev B1's layout steps, and `signoff run --release` has
+passed on rev A, rev B and rev C of that build but not run on rev B1.
 
 ## What is checked
 
@@ -196,7 +205,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make rev_b1_source` | rev B1's patched copy of the RTL, model, bench and cases in build/tamworth_dde_revb1/src |
 | `make rev_b1_cones` | rev B1's reference netlist and its changed registers and cones against rev B (eco/revb1_cones.py) |
 | `make rev_b1` | rev B1's patch on rev B's routed database, its rounds and views |
-| `make signoff` | everything above and the sign-off runs of the four revisions, as steps side by side (`SIGNOFF_JOBS`, 3 by default; the detailed routes of ECO rounds take a lock and run one at a time); every step runs, its log goes to build/steps, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
+| `make signoff` | everything above and the sign-off runs of the four revisions, as steps side by side (`SIGNOFF_JOBS`, 3 by default); the detailed routes of ECO rounds each reserve their peak memory and start when the routes running leave room for it in the machine's memory (flow/scripts/route_slot.sh, `ROUTE_MEMORY_GB`), and rev C's round starts after rev B1's patch; every step runs, its log goes to build/steps, and the target fails at the end if any failed. `SIGNOFF_ARGS=--record` records the figures in runs/signoff.csv |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases |
 
 `build/` may be a link to a folder elsewhere, and every result is rebuilt
