@@ -162,7 +162,11 @@ passed on rev A, rev B and rev C of that build but not run on rev B1.
   With rev B1 added, .ci/run passed on clean clones of commits 0d45e28 and
   e229a1a in 38 and 31 minutes at eight threads, while a make signoff and a
   routing trial shared the 15-core machine, and on a clean clone of commit
-  69a43b9 in 34 minutes beside two release runs.
+  69a43b9 in 34 minutes beside two release runs. `make ci` now runs two
+  lines of these steps side by side, the design and bench checks and the
+  flow with the checks on its result, and .ci/run passed on a clean clone of
+  commit d22fb58 in 19.7 minutes (1,180 s) beside a six-thread routing
+  session of rev B1's patch.
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
