@@ -74,6 +74,7 @@ something follow the table, one file each.
    revb1-2     ECO patch   1000    -47.1     -154.9    -16.4     --        0     10046.9   fbd015e
    revb1-3     ECO round   1000    +21.7     0         +5.3      --        1     10048.0   68136f5
    revb1-4     sign-off    1000    +37.7     0         +1.3      --        677   10048.0   11eac91
+   revb1-5     ECO patch   1000    +66.9     0         -23.4     --        84    10048.4   86b732d
    final-9     final       1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-a3  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-c2  sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    fbd015e
@@ -121,6 +122,8 @@ Records:
 * revb1-4: rev B1's round 1 routed clean, round 2 on a scan hop, and the
   first whole sign-off of rev B1, which failed on the patch's logic and
   routing (revb1-4.rst)
+* revb1-5: rev B1's patch again with structural reuse and the router's
+  checker after each routing session, not converged (revb1-5.rst)
 * final-9, release-a3, release-c2 and release-b3: ``make signoff`` with its
   steps side by side from a clean checkout, where rev A, rev B and rev C
   pass and rev B1's layout steps did not run, and the release runs of rev

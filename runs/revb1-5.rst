@@ -1,0 +1,65 @@
+==========================================================
+Run revb1-5: rev B1's patch again, with the checked routing
+==========================================================
+
+Run revb1-5 is ``make build/tamworth_dde_revb1/revb1_patch.odb`` in the
+development build with the scripts of commit 86b732d: the cone copy that
+reuses only nets of the same structure, port buffer outputs for ports, the
+clock leaf nets that gain registers routed again, and the router's checker
+run over the routed nets' tiles after each session (run revb1-4 gives the
+causes). Sessions ran at six threads beside other work on the 15-core
+machine.
+
+1 Cones
+=======
+
+The reference netlist and rev B's routed netlist give the same 49 changed
+and 123 new registers as run revb1-0. 376 reference nets map onto existing
+nets of the same structure, each also equal on five further sets of random
+patterns; 1,306 cells are copied (u_regs 339, u_tone 967), 1,429 instances
+with the new registers against 2,072. No copied cell loads an input port.
+
+2 Routing sessions
+==================
+
+The patch placed gave setup +66.9 ps and hold -23.4 ps on global-route
+estimates, with the limit stage at +191.4 ps, and 1,872 nets with changed
+pins, 17 clock leaf nets among them.
+
+.. table:: Routing sessions of the patch, run revb1-5
+
+   =======  ==========  ==========  ======  =======  ==========  ========  ===========
+   Session  Nets freed  Iterations  Router  Checker  Nets named  Time      Peak memory
+   =======  ==========  ==========  ======  =======  ==========  ========  ===========
+   1        0           8           197     282      98          1,762 s   12.8 GB
+   2        98          32          4       46       2           3,953 s   17.7 GB
+   3        100         32          2       82       201         3,018 s   17.2 GB
+   =======  ==========  ==========  ======  =======  ==========  ========  ===========
+
+"Router" is the router's markers at its last iteration and "Checker" the
+markers of the router's checker on the 40 um tiles that the routed nets
+reach (10 or 11 of the die's 18), with the held wires back. The checker
+repeats the router's own markers. In the third session no marker named a
+held net, so the 201 held nets with a wire within 0.3 um of a marker were
+named for the fourth.
+
+3 What the checker finds
+========================
+
+The checker's markers do not fall as nets are freed: 46 after the second
+session and 82 after the third. After the third, 70 of the 82 name a single
+routed net (end-of-line keep-out, end-of-line spacing and metal spacing,
+three or four markers at one place), and the other party is not named.
+They lie at the same places along rows (y = 103.75 um on M2 at x = 108.2,
+111.8, 117.3 and 170.2 um) and beside the M5 supply straps (x = 147.6,
+179.6 and 211.5 um, one strap pitch of 31.92 um apart). So they are most
+likely rules against the supply wiring that the router does not apply in
+these sessions, where every held net is special wiring beside the supply
+grid; freeing held signal nets cannot clear them. This has not been proved.
+
+4 Not done
+==========
+
+The fourth session was still running when this record was written, and its
+result is not known here. Rounds 1 and 2, the final views and the sign-off
+have not run on this patch.
