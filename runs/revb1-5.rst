@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run revb1-5: rev B1's patch again, with the checked routing
-==========================================================
+===========================================================
 
 Run revb1-5 is ``make build/tamworth_dde_revb1/revb1_patch.odb`` in the
 development build with the scripts of commit 86b732d: the cone copy that
