@@ -48,14 +48,19 @@ named for the fourth.
 
 The checker's markers do not fall as nets are freed: 46 after the second
 session and 82 after the third. After the third, 70 of the 82 name a single
-routed net (end-of-line keep-out, end-of-line spacing and metal spacing,
-three or four markers at one place), and the other party is not named.
-They lie at the same places along rows (y = 103.75 um on M2 at x = 108.2,
-111.8, 117.3 and 170.2 um) and beside the M5 supply straps (x = 147.6,
-179.6 and 211.5 um, one strap pitch of 31.92 um apart). So they are most
-likely rules against the supply wiring that the router does not apply in
-these sessions, where every held net is special wiring beside the supply
-grid; freeing held signal nets cannot clear them. This has not been proved.
+routed net, three or four markers at one place (metal spacing, end-of-line
+keep-out, end-of-line spacing), and no other party. Some places repeat
+along one row (y = 103.75 um on M2 at x = 108.2, 111.8, 117.3 and 170.2
+um). At the two places looked at in rev B's database, (147.648, 81.003) on
+M5 and (108.203, 103.752) on M2, there is no supply shape on that layer
+within 0.3 um (the nearest supply shapes are the M1 and M2 rails and the
+M8 and M9 straps). So the other party is most likely another shape of the
+same net, left by the router in these sessions, and freeing held nets
+beside the marker does not clear it. This has not been proved. Two ways
+are open: find why the router leaves such shapes when the other nets are
+held as special wiring, or let the router's ordinary detailed route repair
+the markers on the database with every wire restored, and name the nets
+that it moves.
 
 4 Not done
 ==========
