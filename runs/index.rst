@@ -74,7 +74,7 @@ something follow the table, one file each.
    revb1-2     ECO patch   1000    -47.1     -154.9    -16.4     --        0     10046.9   fbd015e
    revb1-3     ECO round   1000    +21.7     0         +5.3      --        1     10048.0   68136f5
    revb1-4     sign-off    1000    +37.7     0         +1.3      --        677   10048.0   11eac91
-   revb1-5     ECO patch   1000    +66.9     0         -23.4     --        84    10048.4   86b732d
+   revb1-5     ECO patch   1000    +66.9     0         -23.4     --        70    10048.4   86b732d
    final-9     final       1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-a3  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-c2  sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    fbd015e

@@ -34,20 +34,24 @@ pins, 17 clock leaf nets among them.
    1        0           8           197     282      98          1,762 s   12.8 GB
    2        98          32          4       46       2           3,953 s   17.7 GB
    3        100         32          2       82       201         3,018 s   17.2 GB
+   4        301         10          0       70       115         2,198 s   16.3 GB
    =======  ==========  ==========  ======  =======  ==========  ========  ===========
 
 "Router" is the router's markers at its last iteration and "Checker" the
 markers of the router's checker on the 40 um tiles that the routed nets
-reach (10 or 11 of the die's 18), with the held wires back. The checker
+reach (10 to 14 of the die's 18), with the held wires back. The checker
 repeats the router's own markers. In the third session no marker named a
 held net, so the 201 held nets with a wire within 0.3 um of a marker were
-named for the fourth.
+named for the fourth, and in the fourth the router ended with no marker at
+its tenth iteration while the checker found 70, 61 of them naming a single
+routed net. The run was stopped there, before a fifth session.
 
 3 What the checker finds
 ========================
 
 The checker's markers do not fall as nets are freed: 46 after the second
-session and 82 after the third. After the third, 70 of the 82 name a single
+session, 82 after the third and 70 after the fourth. After the third, 70 of
+the 82 name a single
 routed net, three or four markers at one place (metal spacing, end-of-line
 keep-out, end-of-line spacing), and no other party. Some places repeat
 along one row (y = 103.75 um on M2 at x = 108.2, 111.8, 117.3 and 170.2
@@ -62,9 +66,15 @@ held as special wiring, or let the router's ordinary detailed route repair
 the markers on the database with every wire restored, and name the nets
 that it moves.
 
+A trial of the second way on run revb1-4's final database (an ordinary
+detailed route of 12 iterations at eight threads, every wire in place) found
+670 violations in its first iteration, close to the sign-off's 677, and
+then stopped on DRT-1231 (a pin without an access point) after 1,950 s
+having changed no wire; a new cell's pin under a held wire, as in the
+sign-off's 73 shorts, leaves no access point.
+
 4 Not done
 ==========
 
-The fourth session was still running when this record was written, and its
-result is not known here. Rounds 1 and 2, the final views and the sign-off
-have not run on this patch.
+The patch has no routed database, so rounds 1 and 2, the final views and
+the sign-off have not run on it.

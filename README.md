@@ -36,8 +36,11 @@ lane 0's limit compares onto existing nets that differ from them on rare
 inputs, had left the clock leaf nets of its new registers unrouted to them,
 had loaded seven input ports directly, and its routing of changed nets
 among held wires broke rules that the router does not apply against held
-wires. The scripts now fix each of these (section "Rev B1"), and rev B1's
-patch is being built again. Rev A, rev B and rev C stay as released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
+wires. The scripts now fix the first three, and each routing session runs
+the router's checker after it, but rev B1's rebuilt patch did not converge
+in four sessions: the checker still finds 70 markers, most of them on a
+single rerouted net, which freeing held nets does not clear (run revb1-5,
+section "Rev B1"). Rev A, rev B and rev C stay as released in 1.1. A `make signoff` of a clean checkout of commit fbd015e, with
 its steps side by side (run final-9), gave SIGNOFF PASS again for
 `tamworth_dde` (29 passed), `tamworth_dde_revb` (30) and `tamworth_dde_revc`
 (30) with the figures below, and every own step of the three passed.
@@ -101,7 +104,7 @@ given below.
 | Registers changed and added | no copy register among the changed | 49 changed (read data, PSLVERR, limit stage), 123 added (run revb1-0) |
 | Instances | 2,072 over the patch and its rounds | 1,720: patch 1,372 added (123 registers) and 306 removed with no base cell moved, round 1 54, round 2 1 (run revb1-4, scripts/check_eco.tcl); the corrected cone copy takes 1,306 cells where this patch took 1,249 (commit ffc7bed) |
 | Registers added, by clock group and chain | each on its RTL group's clock net, in the nearest chain of its domain | apb_pclk 24 and holding gate 24 in chain 15; shadow gate 24 and tone pipeline gate 51 in chains 9, 11, 12 and 13 (run revb1-2) |
-| Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2); 1,944 over the patch and both rounds (run revb1-4), but the sign-off found 677 rule violations and 73 shorts between held and new wires and cells, and 17 clock leaf nets open, so the patch is being routed again with the router's checker run after each session |
+| Nets rerouted | only nets whose pins changed, others named with the reason | patch: 1,809 with changed pins and 104 held nets freed from router markers, each named in the report; 0 others; 0 router markers (run revb1-2); 1,944 over the patch and both rounds (run revb1-4), but the sign-off found 677 rule violations and 73 shorts between held and new wires and cells, and 17 clock leaf nets open; with the router's checker after each session, the rebuilt patch (1,872 nets with changed pins) still had 70 checker markers after four sessions (run revb1-5) |
 | Limit stage slack at SS, 1.000 ns | 0 ps or better | +138.2 ps in rev B, +134.2 ps with the patch routed and extracted (run revb1-2) |
 | Setup at SS and hold at FF after the patch | 0 ps or better | -47.1 ps (new threshold registers, copied cone unsized) and -16.4 ps (scan hops into new registers), extracted, so round 1 follows (run revb1-2) |
 | Round 1 | setup and hold met, within the instance limit | three histogram hold cells traded, one decode driver sized, 37 cells resized (32 Vt swaps), 3 buffers removed, 13 hold buffers added: setup +21.7 ps at SS and hold +5.3 ps at FF on global-route estimates (run revb1-3); routed clean in a third session that freed the held nets beside the last marker; extracted, setup +37.7 ps at SS and hold -7.9 ps at FF on one scan hop (run revb1-4) |
@@ -138,8 +141,10 @@ SRAM branch of the clock tree is balanced at SS alone; LANES = 4 has only run
 the workload case.
 
 Open for release 1.2 (signoff/pending): rev B1 is not signed off. Its first
-whole chain failed the sign-off (run revb1-4); the patch, its rounds and the
-sign-off are being run again with the fixes. The project's random-pattern
+whole chain failed the sign-off (run revb1-4), and the rebuilt patch has no
+routed database: the routing of changed nets among held wires leaves
+markers that the router does not report and that freeing held nets does not
+clear (run revb1-5). The project's random-pattern
 cone check (eco/revb1_cones.py --check) passed that wrong patch and is no
 proof; the sign-off's equivalence check is the one that counts. The mutant
 draws on the patched RTL hit no coring logic. make signoff has run rev A,
