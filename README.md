@@ -121,6 +121,9 @@ clone of commit 6faf9a6. Rev C stays as released. Patches and rounds from rev B1
 only the changed nets and hold every other wire (eco/incremental.tcl): on
 150 nets of rev B's database this took 157 s and changed no other net, where
 a plain detailed route took 1,605 s and moved 54 other nets (run revb1-1a).
+The held routing is not yet legal: the router does not report every rule
+against held wires, and the sign-off found the violations (runs revb1-4 and
+revb1-5).
 
 ## What is closed and what is open
 
