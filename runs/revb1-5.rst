@@ -60,7 +60,15 @@ M5 and (108.203, 103.752) on M2, there is no supply shape on that layer
 within 0.3 um (the nearest supply shapes are the M1 and M2 rails and the
 M8 and M9 straps). So the other party is most likely another shape of the
 same net, left by the router in these sessions, and freeing held nets
-beside the marker does not clear it. This has not been proved. Two ways
+beside the marker does not clear it. On run revb1-4's database, where the
+checker finds 47 such single-net markers in one 40 um tile, two of them
+were read shape by shape: on ``_46879_`` (x = 106.439 to 106.447 um, y =
+103.752 um, M2) and on ``_46858_`` (x = 111.119 um) a VIA12 and a VIA23 of
+the same net sit one track apart on a short M2 segment, and their M2
+enclosures, 22 nm and 28 nm tall over an 18 nm wire, leave an 8 nm notch
+between them, which is the marker. The router reported no marker there in
+its session. Why it leaves such via pairs unpatched when the other nets are
+held has not been found. Two ways
 are open: find why the router leaves such shapes when the other nets are
 held as special wiring, or let the router's ordinary detailed route repair
 the markers on the database with every wire restored, and name the nets
