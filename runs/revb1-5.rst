@@ -68,7 +68,13 @@ the same net sit one track apart on a short M2 segment, and their M2
 enclosures, 22 nm and 28 nm tall over an 18 nm wire, leave an 8 nm notch
 between them, which is the marker. The router reported no marker there in
 its session. Why it leaves such via pairs unpatched when the other nets are
-held has not been found. Two ways
+held has not been found. The OpenROAD maintainers state that the detailed
+router checks the shapes that it creates against other nets, and not
+pre-existing shapes against each other or against cell pins (OpenROAD
+issue "flow claims DRC cleanliness despite min spacing violations"); held
+wires are pre-existing shapes to it, which explains the conflicts between
+held wires and new cells of run revb1-4, but not these notches within a
+rerouted net. Two ways
 are open: find why the router leaves such shapes when the other nets are
 held as special wiring, or let the router's ordinary detailed route repair
 the markers on the database with every wire restored, and name the nets
