@@ -174,7 +174,8 @@ passed on rev A, rev B and rev C of that build but not run on rev B1.
   lines of these steps side by side, the design and bench checks and the
   flow with the checks on its result, and .ci/run passed on a clean clone of
   commit d22fb58 in 19.7 minutes (1,180 s) beside a six-thread routing
-  session of rev B1's patch.
+  session of rev B1's patch, and on a clean clone of commit da7cec0 in 17.6
+  minutes (1,058 s).
 * `make signoff` from a clean checkout (run final-8, 109 minutes on
   eight threads of a 15-core machine): synthesis to GDS, the repair stage on
   extracted parasitics, the whole `signoff run` of rev A, the flow's routed
