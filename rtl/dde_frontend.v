@@ -277,7 +277,13 @@ module dde_frontend #(
         end else begin : one_slot
             wire strip_last_beat = (beat_next == beats_last) & (row_next == rows_last);
 
-            assign ready_run = run_next & (~skid_full_next | advance_next) & ~(skid_full_next & strip_last_beat);
+            // The next strip's first beat is taken while the last virtual
+            // slot loads, so that it fills the slot right after it.
+            wire last_virtual_next = (state_next == RUN) & in_virtual_next & (virtual_row_next == 3'd5)
+                                     & (beat_next == beats_last) & (strip_next != strips_last);
+
+            assign ready_run = (run_next & (~skid_full_next | advance_next) & ~(skid_full_next & strip_last_beat))
+                               | (last_virtual_next & advance_next);
         end
     endgenerate
 

@@ -33,10 +33,10 @@ module dde_outpack #(
     localparam BEAT_W     = 52;
 
     // Every advancing cycle can complete a beat at LANES = 4, every
-    // second one at LANES = 2. The hold is seen by the pipeline two
-    // cycles after it is computed, so the buffer keeps room for the
-    // beats completed meanwhile.
-    localparam DEPTH      = (BEAT_SLOTS == 2) ? 4 : 6;
+    // second one at LANES = 2. At LANES = 2 the hold is seen by the
+    // pipeline two cycles after it is computed, so the buffer keeps room
+    // for the beats completed meanwhile.
+    localparam DEPTH      = (BEAT_SLOTS == 2) ? 4 : 2;
     localparam HOLD_AT    = 3;
     localparam POINTER_W  = (DEPTH > 4) ? 3 : 2;
     localparam [POINTER_W-1:0] LAST_ENTRY = POINTER_W'(DEPTH - 1);
@@ -161,7 +161,18 @@ module dde_outpack #(
     assign m_axis_tvalid = port_valid & ~rst;
     assign m_axis_tlast  = port_flags[2];
     assign m_axis_tuser  = {port_flags[0] & port_flags[1], port_flags[0]};
-    assign out_hold      = hold;
     assign frame_done    = done;
+
+    // At LANES = 4 no cycle is free to drain a buffered beat, so the
+    // pipeline stops in the next cycle for every buffered beat that no
+    // gap already on its way drains. This makes a path from m_axis_tready
+    // to the front end's registers.
+    generate
+        if (BEAT_SLOTS == 2) begin : registered_hold
+            assign out_hold = hold;
+        end else begin : direct_hold
+            assign out_hold = count_next > {2'd0, ~beat_complete};
+        end
+    endgenerate
 
 endmodule
