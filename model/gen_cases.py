@@ -220,7 +220,7 @@ def with_high_bits(rng, strips):
 
 
 def case_workload(rng):
-    settings = Settings(0, 256, 16, 1)
+    settings = Settings(0, 256, 128, 2)
     return [scene_frame(settings, visible_scene, rng) for _ in range(2)]
 
 
@@ -319,7 +319,7 @@ def case_reset(rng):
 
 CASES = [
     ("workload", 101, case_workload,
-     "two visible frames of one 256-wide strip"),
+     "two visible frames of two 256 x 128 strips, back to back"),
     ("streams",  102, case_streams,
      "alternating visible and low-contrast thermal frames"),
     ("narrow",   103, case_narrow,

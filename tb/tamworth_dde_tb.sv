@@ -1186,7 +1186,10 @@ module tamworth_dde_tb;
     int      width;
     int      rows;
     int      cycles;
+    int      span;
+    longint  pixels;
     real     mpix;
+    real     row_mpix;
 
     height = frame_height[measure_frame];
     width  = frame_width[measure_frame];
@@ -1195,12 +1198,28 @@ module tamworth_dde_tb;
       fail("the workload case has no 256-wide strip of at least ten rows");
       return;
     end
-    cycles = row_start_cycle[height - 1] - row_start_cycle[1];
-    mpix   = 1000.0 * rows * width / (cycles * period_ns);
+    if (frame_total < 2) begin
+      fail("the workload case has fewer than two frames, so it gives no sustained rate");
+      return;
+    end
+
+    // Sustained rate, frames back to back
+    pixels = 0;
+    for (int frame = 0; frame < frame_total - 1; frame++)
+      pixels += longint'(frame_width[frame]) * frame_height[frame] * frame_strips[frame];
+    span = acceptance_cycle[frame_base[frame_total - 1]] - acceptance_cycle[frame_base[0]];
+    mpix = 1000.0 * pixels / (span * period_ns);
+
+    // Rate within the rows of one strip
+    cycles   = row_start_cycle[height - 1] - row_start_cycle[1];
+    row_mpix = 1000.0 * rows * width / (cycles * period_ns);
+
     $display("FIGURE mpix_s %0.1f", mpix);
     $display("FIGURE latency_cycles %0d", latency_max);
-    $display("NOTE: %0d output rows of %0d pixels in %0d cycles, latency %0d to %0d over %0d beats",
-             rows, width, cycles, latency_min, latency_max, latency_checked);
+    $display("NOTE: %0d pixels of frames 0 to %0d in %0d cycles, from the first beat of frame 0 to the first beat of frame %0d",
+             pixels, frame_total - 2, span, frame_total - 1);
+    $display("NOTE: %0d output rows of %0d pixels in %0d cycles within a strip (%0.1f Mpixel/s), latency %0d to %0d over %0d beats",
+             rows, width, cycles, row_mpix, latency_min, latency_max, latency_checked);
     if (cycles != rows * width / 2)
       fail($sformatf("%0d rows took %0d cycles, not %0d at 2 pixels a cycle", rows, cycles, rows * width / 2));
     if (latency_checked == 0 || latency_min != LATENCY || latency_max != LATENCY)

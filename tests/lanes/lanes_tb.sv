@@ -13,9 +13,9 @@ module lanes_tb #(
   // ==============================================================
 
   localparam int  MAX_FRAMES   = 16;
-  localparam int  MAX_BEATS    = 8192;
+  localparam int  MAX_BEATS    = 65536;
   localparam int  BEAT_CYCLES  = 4 / LANES;
-  localparam int  CYCLE_LIMIT  = 100000;
+  localparam int  CYCLE_LIMIT  = 400000;
   localparam int  IDLE_LIMIT   = 5000;
   localparam int  DRAIN_CYCLES = 300;
   localparam int  ERROR_PRINTS = 20;
@@ -59,6 +59,7 @@ module lanes_tb #(
   logic [1:0]  s_axis_tuser;
   logic [63:0] m_axis_tdata;
   logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
   logic        m_axis_tlast;
   logic [1:0]  m_axis_tuser;
   logic        apb_psel    = 1'b0;
@@ -82,7 +83,7 @@ module lanes_tb #(
     .s_axis_tuser  (s_axis_tuser),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (1'b1),
+    .m_axis_tready (m_axis_tready),
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tuser  (m_axis_tuser),
     .apb_psel      (apb_psel),
@@ -130,6 +131,20 @@ module lanes_tb #(
   int row_cycles       = 0;
   int input_pixels     = 0;
   int input_cycles     = 0;
+  bit strip_check      = 1'b0;
+  int strips_expected  = 0;
+  int strips_checked   = 0;
+  int strip_gap_min    = 1 << 30;
+  int strip_gap_max    = -1;
+  int strip_gap_low    = 1 << 30;
+  int strip_gap_high   = -1;
+  int strip_misses     = 0;
+  int exact_count      = 0;
+  int exact_misses     = 0;
+  int bound_count      = 0;
+  int bound_misses     = 0;
+  int stall_total      = 0;
+  int last_stall       = -1;
 
   function automatic void report();
     real output_rate;
@@ -143,8 +158,18 @@ module lanes_tb #(
              virtual_min, virtual_max, virtual_count);
     $display("NOTE: pixels a cycle within rows, input %0.2f, output %0.2f", input_rate, output_rate);
     $display("NOTE: source held for %0d cycles waiting for settings", held_cycles);
-    $display("FIGURE lanes%0d_latency_cycles %0d", LANES, latency_max);
-    $display("FIGURE lanes%0d_pixels_per_cycle %0.2f", LANES, output_rate);
+    if (strips_expected > 0 && sink_stalls)
+      $display("NOTE: strip boundaries not checked, as the sink stalls");
+    if (strips_expected > 0 && !sink_stalls)
+      $display("NOTE: strip boundaries: %0d of %0d checked, %0d missed, first beat %0d to %0d cycles after the previous strip's last beat, expected %0d to %0d",
+               strips_checked, strips_expected, strip_misses, strip_gap_min, strip_gap_max, strip_gap_low, strip_gap_high);
+    if (sink_stalls) begin
+      $display("NOTE: sink stalls: %0d stall cycles, the last at cycle %0d; exactly L: %0d beats, %0d missed; stall bound: %0d beats, %0d missed",
+               stall_total, last_stall, exact_count, exact_misses, bound_count, bound_misses);
+    end else begin
+      $display("FIGURE lanes%0d_latency_cycles %0d", LANES, latency_max);
+      $display("FIGURE lanes%0d_pixels_per_cycle %0.2f", LANES, output_rate);
+    end
     if (errors == 0) begin
       $display("LANES %0d PASS", LANES);
       $finish;
@@ -216,6 +241,7 @@ module lanes_tb #(
       frame_base[frame] = beat_total;
       row_beats[frame]  = width / 4;
       height[frame]     = rows;
+      strips_expected  += strips - 1;
       for (int beat = 0; beat < beats; beat++)
         beat_frame[beat_total + beat] = frame;
       beat_total += beats;
@@ -255,13 +281,62 @@ module lanes_tb #(
   assign s_axis_tuser  = case_input[in_index][66:65];
 
   // ==============================================================
+  // Sink, ready but for stalls between output rows
+  // ==============================================================
+
+  // +stall_row=R stalls once, after output row R of the first strip of
+  // frame 0. +stall_every=N stalls after every Nth output row of the run
+  // but its last. A stall holds m_axis_tready at 0 for +stall_cycles
+  // cycles from the cycle after the row's last beat is taken.
+  int stall_row     = -1;
+  int stall_every   = 0;
+  int stall_cycles  = 1;
+  bit sink_stalls   = 1'b0;
+  int stall_left    = 0;
+  int output_rows   = 0;
+  int stalls_before [0:CYCLE_LIMIT+1];
+
+  // Stall cycles in a span
+  function automatic int stalls_within(input int first, input int last);
+    int from;
+    int upto;
+
+    from = (first < 0) ? 0 : first;
+    upto = (last > cycle) ? cycle : last;
+    if (upto < from)
+      return 0;
+    return stalls_before[upto + 1] - stalls_before[from];
+  endfunction
+
+  // Stall after a row's last beat
+  function automatic void plan_stall();
+    int frame;
+    int strip;
+    int row;
+    int column;
+
+    locate(out_index, frame, strip, row, column);
+    if (column != row_beats[frame] - 1)
+      return;
+    output_rows++;
+    if (frame == 0 && strip == 0 && row == stall_row)
+      stall_left = stall_cycles;
+    if (stall_every > 0 && output_rows % stall_every == 0 && out_index + 1 < beat_total)
+      stall_left = stall_cycles;
+  endfunction
+
+  // ==============================================================
   // Scoreboard
   // ==============================================================
 
   int cycle         = 0;
   int last_progress = 0;
   int accept_cycle  [0:MAX_BEATS-1];
+  int start_cycle   [0:MAX_BEATS-1];
+  int window_from   [0:MAX_BEATS-1];
+  int depart_cycle  [0:MAX_BEATS-1];
   int previous_in   = 0;
+  int previous_held = 0;
   int previous_out  = 0;
   int row_first_in  = 0;
   int row_first_out = 0;
@@ -285,19 +360,51 @@ module lanes_tb #(
     int strip;
     int row;
     int column;
+    int gap;
+    int stalls;
+    int expected;
 
     locate(in_index, frame, strip, row, column);
     accept_cycle[in_index] = cycle;
-    if (column != 0 && cycle - previous_in != BEAT_CYCLES)
+    gap = cycle - previous_in;
+
+    // Rate within rows. In a sink stall's reach each stall cycle may
+    // add a cycle to the gap (Specification, section 6.4).
+    stalls = stalls_within(previous_in - 2 * latency_expected, cycle);
+    if (column != 0 && stalls == 0 && gap != BEAT_CYCLES)
       fail($sformatf("input frame %0d strip %0d row %0d beat %0d accepted %0d cycles after the previous beat",
-                     frame, strip, row, column, cycle - previous_in));
+                     frame, strip, row, column, gap));
+    if (column != 0 && stalls > 0 && (gap < BEAT_CYCLES || gap > BEAT_CYCLES + stalls))
+      fail($sformatf("input frame %0d strip %0d row %0d beat %0d accepted %0d cycles after the previous beat, expected %0d to %0d with %0d sink stall cycles in reach",
+                     frame, strip, row, column, gap, BEAT_CYCLES, BEAT_CYCLES + stalls, stalls));
+
+    // Strip boundary at full rate
+    if (strip > 0 && row == 0 && column == 0 && !sink_stalls) begin
+      expected       = 6 * 4 * row_beats[frame] / LANES + BEAT_CYCLES;
+      strips_checked++;
+      strip_gap_min  = (gap < strip_gap_min) ? gap : strip_gap_min;
+      strip_gap_max  = (gap > strip_gap_max) ? gap : strip_gap_max;
+      strip_gap_low  = (expected < strip_gap_low) ? expected : strip_gap_low;
+      strip_gap_high = (expected > strip_gap_high) ? expected : strip_gap_high;
+      if (held_cycles != previous_held) begin
+        strip_misses++;
+        fail($sformatf("input frame %0d strip %0d: source held for %0d cycles after strip %0d's last beat, so the boundary is not at full rate",
+                       frame, strip, held_cycles - previous_held, strip - 1));
+      end else if (gap != expected) begin
+        strip_misses++;
+        fail($sformatf("input frame %0d strip %0d: first beat accepted %0d cycles after strip %0d's last beat, expected %0d",
+                       frame, strip, gap, strip - 1, expected));
+      end
+    end
+
     if (column == 0)
       row_first_in = cycle;
     if (column == row_beats[frame] - 1) begin
       input_pixels += 4 * row_beats[frame];
       input_cycles += cycle - row_first_in + BEAT_CYCLES;
     end
-    previous_in = cycle;
+    previous_in   = cycle;
+    previous_held = held_cycles;
   endfunction
 
   function automatic void check_output();
@@ -308,6 +415,8 @@ module lanes_tb #(
     int          partner;
     int          start;
     int          latency;
+    int          gap;
+    int          stalls;
     logic [66:0] received;
 
     locate(out_index, frame, strip, row, column);
@@ -330,7 +439,10 @@ module lanes_tb #(
       fail($sformatf("output frame %0d strip %0d row %0d beat %0d left before input beat %0d was accepted",
                      frame, strip, row, column, partner));
     else begin
-      latency = cycle - start;
+      latency                 = cycle - start;
+      start_cycle[out_index]  = start;
+      window_from[out_index]  = accept_cycle[partner];
+      depart_cycle[out_index] = cycle;
       if (row + 6 < height[frame]) begin
         latency_count++;
         latency_min = (latency < latency_min) ? latency : latency_min;
@@ -340,16 +452,22 @@ module lanes_tb #(
         virtual_min = (latency < virtual_min) ? latency : virtual_min;
         virtual_max = (latency > virtual_max) ? latency : virtual_max;
       end
-      if (latency != latency_expected)
+      if (!sink_stalls && latency != latency_expected)
         fail($sformatf("output frame %0d strip %0d row %0d beat %0d (cycle %0d): latency %0d, expected %0d%s",
                        frame, strip, row, column, cycle, latency, latency_expected,
                        (row + 6 < height[frame]) ? string'("") : string'(" (virtual-row partner)")));
     end
 
-    // Rate within rows
-    if (column != 0 && cycle - previous_out != BEAT_CYCLES)
+    // Rate within rows. A beat held by a sink stall may leave right
+    // after the one before it, so only the longest gap is bounded then.
+    gap    = cycle - previous_out;
+    stalls = stalls_within(previous_out - 2 * latency_expected, cycle);
+    if (column != 0 && stalls == 0 && gap != BEAT_CYCLES)
       fail($sformatf("output frame %0d strip %0d row %0d beat %0d left %0d cycles after the previous beat",
-                     frame, strip, row, column, cycle - previous_out));
+                     frame, strip, row, column, gap));
+    if (column != 0 && stalls > 0 && gap > BEAT_CYCLES + stalls)
+      fail($sformatf("output frame %0d strip %0d row %0d beat %0d left %0d cycles after the previous beat, expected at most %0d with %0d sink stall cycles in reach",
+                     frame, strip, row, column, gap, BEAT_CYCLES + stalls, stalls));
     if (column == 0)
       row_first_out = cycle;
     if (column == row_beats[frame] - 1) begin
@@ -359,25 +477,87 @@ module lanes_tb #(
     previous_out = cycle;
   endfunction
 
+  // Latency under sink stalls (Interface, section 5). A beat accepted
+  // after the sink's last stall cycle leaves exactly L cycles later. No
+  // beat leaves later than L plus the stall cycles from 2L before its
+  // acceptance to its departure.
+  //
+  // A virtual-row partner is never accepted, and a stall during the
+  // virtual rows moves its slot past the full-rate start. Both rules
+  // therefore take the acceptance of the strip's last real row in the
+  // same columns for such a beat.
+  function automatic void check_stall_latency();
+    int frame;
+    int strip;
+    int row;
+    int column;
+    int latency;
+    int stalls;
+    int bound;
+
+    for (int index = 0; index < out_index && index < beat_total; index++) begin
+      if (window_from[index] < 0)
+        continue;
+      locate(index, frame, strip, row, column);
+      latency = depart_cycle[index] - start_cycle[index];
+      stalls  = stalls_within(window_from[index] - 2 * latency_expected, depart_cycle[index]);
+      bound   = latency_expected + stalls;
+
+      // Exact after the last stall
+      if (window_from[index] > last_stall) begin
+        exact_count++;
+        if (latency != latency_expected) begin
+          exact_misses++;
+          fail($sformatf("output frame %0d strip %0d row %0d beat %0d (cycle %0d): latency %0d, expected %0d, partner accepted at cycle %0d after the sink's last stall cycle %0d",
+                         frame, strip, row, column, depart_cycle[index], latency, latency_expected,
+                         window_from[index], last_stall));
+        end
+      end
+
+      // Bound on every beat
+      bound_count++;
+      if (latency > bound) begin
+        bound_misses++;
+        fail($sformatf("output frame %0d strip %0d row %0d beat %0d (cycle %0d): latency %0d, expected at most %0d, L with %0d sink stall cycles from cycle %0d",
+                       frame, strip, row, column, depart_cycle[index], latency, bound, stalls,
+                       window_from[index] - 2 * latency_expected));
+      end
+    end
+  endfunction
+
   // Inputs are read at the edge, before the design updates them. The
   // source index moves by a nonblocking update to avoid a race with the
   // design's own sampling of the stream.
   always @(posedge core_clk) begin
+    // Sink stall record
+    stalls_before[cycle + 1] = stalls_before[cycle] + (m_axis_tready ? 0 : 1);
+    if (!m_axis_tready) begin
+      stall_total++;
+      last_stall = cycle;
+    end
+
     if (s_axis_tvalid && s_axis_tready) begin
       check_input();
       in_index      <= in_index + 1;
       last_progress  = cycle;
     end
 
-    if (m_axis_tvalid) begin
+    if (m_axis_tvalid && m_axis_tready) begin
       if (out_index >= beat_total)
         fail($sformatf("output beat %h beyond the case's %0d beats (cycle %0d)",
                        {m_axis_tuser, m_axis_tlast, m_axis_tdata}, beat_total, cycle));
-      else
+      else begin
         check_output();
+        plan_stall();
+      end
       out_index++;
       last_progress = cycle;
     end
+
+    // Sink ready for the next cycle
+    m_axis_tready <= (stall_left == 0);
+    if (stall_left > 0)
+      stall_left--;
 
     if (frames_ready > 0 && in_index < beat_total && !offered)
       held_cycles++;
@@ -454,9 +634,29 @@ module lanes_tb #(
     // Rev B1's patched RTL reads its own ID
     id_expected = ID_DEFAULT;
     void'($value$plusargs("id=%h", id_expected));
-    for (int i = 0; i < MAX_BEATS; i++)
+    for (int i = 0; i < MAX_BEATS; i++) begin
       accept_cycle[i] = -1;
+      window_from[i]  = -1;
+    end
     load_case();
+
+    // Sink stalls and strip check. +strip_check fails a case that has
+    // no strip boundary.
+    void'($value$plusargs("stall_row=%d", stall_row));
+    void'($value$plusargs("stall_every=%d", stall_every));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
+    sink_stalls = stall_row >= 0 || stall_every > 0;
+    strip_check = $test$plusargs("strip_check");
+    if (stall_cycles < 1 || stall_every < 0)
+      fail($sformatf("+stall_cycles=%0d +stall_every=%0d is not a stall pattern", stall_cycles, stall_every));
+    if (strip_check && sink_stalls)
+      fail("+strip_check needs a sink that never stalls");
+    if (errors > 0)
+      report();
+    if (stall_row >= 0)
+      $display("NOTE: sink stalls for %0d cycles after output row %0d of frame 0 strip 0", stall_cycles, stall_row);
+    if (stall_every > 0)
+      $display("NOTE: sink stalls for %0d cycles after every %0d output rows", stall_cycles, stall_every);
 
     // both resets, longer than 40 core_clk and 4 apb_pclk cycles
     #(60.0);
@@ -492,6 +692,16 @@ module lanes_tb #(
     apb_read(REG_FRAME_COUNT, data);
     if (data[15:0] != frame_total[15:0])
       fail($sformatf("FRAME_COUNT %0d after %0d frames", data[15:0], frame_total));
+
+    // Checks that must have run
+    if (!sink_stalls && strips_checked != strips_expected)
+      fail($sformatf("%0d of %0d strip boundaries checked", strips_checked, strips_expected));
+    if (strip_check && strips_expected == 0)
+      fail($sformatf("%s has one strip a frame, so it has no strip boundary to check", case_dir));
+    if (sink_stalls && stall_total == 0)
+      fail("no sink stall applied: the case has no such output row");
+    if (sink_stalls)
+      check_stall_latency();
     report();
   end
 
