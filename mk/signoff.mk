@@ -19,7 +19,11 @@ STEPS_A        := signoff-a reports-a xcheck lanes scan-a targets final-a handof
 STEPS_B        := signoff-b timing-b eco-b handoff-b
 STEPS_C        := signoff-c timing-c eco-c handoff-c
 STEPS_B1       := signoff-b1 timing-b1 eco-b1 scan-b1 xcheck-b1 lanes-b1 targets-b1 handoff-b1
-SIGNOFF_STEPS  := $(STEPS_A) $(STEPS_B) $(STEPS_C) $(STEPS_B1)
+
+# Rev B1 has no routed patch yet (signoff/pending), so its steps join
+# only with SIGNOFF_B1=1.
+SIGNOFF_B1     ?= 0
+SIGNOFF_STEPS  := $(STEPS_A) $(STEPS_B) $(STEPS_C) $(if $(filter 1,$(SIGNOFF_B1)),$(STEPS_B1))
 
 signoff:
 	@rm -rf $(STEPS)
@@ -53,7 +57,9 @@ endef
 # after the patch and then runs beside rev B1's round (12.0 GB). A
 # failed patch therefore leaves rev C's sign-off not run as well.
 ifneq ($(filter signoff-steps,$(MAKECMDGOALS)),)
+ifeq ($(SIGNOFF_B1),1)
 $(REV_C_BUILD)/revc_round_1.odb: | $(REV_B1_BUILD)/revb1_patch.odb
+endif
 endif
 
 # ==============================================================
