@@ -256,9 +256,11 @@ starts the engine (section 8).
 6 Scan
 ======
 
-Chains 0 to 14 are clocked by core_clk and chain 15 by apb_pclk, and both
-clocks run at 100 MHz in shift. Each chain starts at scan_in and ends at
-scan_out. scan_mode bypasses the reset synchronizers, so the reset ports drive
+Chains 0 to 14 are clocked by core_clk and chain 15 by apb_pclk. The tester
+must shift with both clocks in phase at 100 MHz and pulse only one of the two
+clocks in each capture cycle, because the block's shift constraints check no
+hold between the domains (Specification, section 13.2). Each chain starts at
+scan_in and ends at scan_out. scan_mode bypasses the reset synchronizers, so the reset ports drive
 the domains directly, and scan_en opens every clock gate. The scan flops pass
 data inverted (SDFH cells give QN only), which the pattern generator must
 know. The chains and their lengths are given in the TAMWORTH-DDE

@@ -911,10 +911,16 @@ clock gates). It is built as a buffer tree from its north pin before the
 electrical repair. A root buffer at the centre of the core drives one branch
 buffer for each block of 4 x 4 tiles of a 16 x 8 grid over the core, and each
 branch drives one leaf buffer for each tile that holds loads, placed at the
-centre of its loads. The functional constraints hold scan_en at 0, and the
-shift constraints time it against core_clk, which gives the APB domain's SE
-pins a path from core_clk at the same 100 MHz, since the tester runs both
-clocks in phase.
+centre of its loads. The functional constraints hold scan_en at 0.
+
+The tester shifts with core_clk and apb_pclk in phase at 100 MHz, and in each
+capture cycle it pulses only one of the two clocks. The shift constraints time
+scan_en against core_clk, which gives the APB domain's SE pins a path from
+core_clk at the same 100 MHz, and they check no hold on paths between the
+domains. Such a hold check would be real only if both clocks captured
+together, because the APB domain's registers are clocked about 115 ps before
+the core's at SS. The synchronizer flops are on no chain, so the pattern
+generator must treat their contents as unknown.
 
 .. table:: Scan chains (run place-2)
 

@@ -23,9 +23,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test mode holds scan_mode high, so each domain's reset comes from its
 # port. scan_en is left free and timed as a core_clk port, so the shift
 # paths, the capture paths at the tester's 100 MHz and the scan enable
-# net to every SE pin and clock gate are all checked here. The APB
-# domain's SE pins see it as a path from core_clk, since the tester
-# runs both clocks in phase during test.
+# net to every SE pin and clock gate are all checked here. The tester
+# shifts with both clocks in phase and pulses one domain's clock at a
+# time in capture (Specification, section 13.2). The APB domain's SE
+# pins therefore see scan_en as a path from core_clk.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ==============================================================
@@ -129,16 +130,17 @@ set apb_sync_stages [get_cells {
 set holding_register [get_cells {u_regs.copy.holding*_reg}]
 set shadow_banks     [get_cells {u_regs.copy.shadow*_reg}]
 
-# The tester's clocks have no fixed phase between the domains, so a path
-# into a synchronizer is bounded by the crossing bound of wire and logic
-# delay, and its hold is not checked.
+# A path between the domains is bounded by the crossing bound of wire
+# and logic delay, and its hold is not checked. In shift the scan flops
+# take SI, and the synchronizer flops are on no chain. In capture only
+# one domain's clock pulses, so no edge of one domain launches data that
+# a capture edge of the other takes.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to $apb_sync_stages
 set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_stages
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_pclk] -to $core_sync_stages
 set_false_path -hold -from [get_clocks apb_pclk] -to $core_sync_stages
 
-# The holding register is stable while the copy acknowledge is high,
-# and the shadow banks load only after the acknowledge has passed its
-# synchronizer, so the copy needs the same bound and no hold check.
+# The copy from the holding register to the shadow banks is bounded the
+# same way, and its hold is not checked for the same reason.
 set_max_delay -ignore_clock_latency $crossing_bound -from $holding_register -to $shadow_banks
 set_false_path -hold -from $holding_register -to $shadow_banks
