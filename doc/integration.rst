@@ -230,17 +230,23 @@ The read DMA sits on the west edge and the write DMA on the east edge. Every
 stream output is a register output.
 
 Within a row the engine takes one input beat every two cycles at LANES = 2,
-and raises s_axis_tready only in cycles in which it takes a beat, so a read DMA
-that offers continuously sees tready toggle. The read DMA must start each frame
+and raises s_axis_tready only when the next beat can enter the gearbox
+(Specification, section 7). A read DMA that offers continuously therefore sees
+tready toggle, and while a beat inside a row is late the engine keeps
+s_axis_tready at 1. The read DMA must start each frame
 with TUSER bit 0 and the stream in TUSER bit 1, and must send exactly the
 geometry that the frame's bank holds. The engine keeps s_axis_tready at 0 while
 it builds a curve after each frame, until the read DMA offers the next frame.
 
 The write DMA should drop m_axis_tready only between rows, where it derives its
 addresses. The engine keeps the AXI4-Stream rules for any pattern of ready.
-The latency from input row y+6 to output row y is exactly 42 core cycles
-whenever the source keeps up and the sink is ready, and each stall cycle delays
-every later beat by one cycle.
+The latency from input row y+6 to output row y is 42 core cycles when the
+source keeps up and the sink is ready, and the Interface, section 5, gives it
+under stalls. The engine moves 2 pixels a cycle only within a strip's rows. A
+frame of S strips of W x H takes S (H + 6) W / 2 cycles, and the next frame's
+first beat is accepted about 370 cycles later, so frames sent back to back run
+below 2 pixels a cycle (1.89 for frames of two 256 x 128 strips, Interface,
+section 5). The chip's throughput budget must use this sustained rate.
 
 5 Resets
 ========

@@ -124,6 +124,14 @@ a frame therefore applies from the next frame of that stream.
    IRQ_STATUS     1       0      STREAM_ERROR: a beat broke the frame format (section 4).
    =============  ======  =====  ================================================================
 
+Because CORE_READY and BUSY reach the APB side through a two-stage
+synchronizer, they show the core's state at most three apb_pclk cycles late,
+and they read 0 for the first two apb_pclk cycles after the APB domain leaves
+reset (section 3). FRAME_DONE and STREAM_ERROR are set at most five apb_pclk
+cycles after the frame's last output beat leaves, or after the broken beat is
+accepted, unless the event merges with an earlier one (section 2.1) or meets
+an APB reset (section 3).
+
 irq is 1 while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It is a
 register output in the apb_pclk domain.
 
@@ -169,7 +177,8 @@ side has returned the first, which takes at most 4 pclk cycles.
    apb_presetn   Returns every register and the holding register to its        4 apb_pclk cycles and
                  reset value. While it is low, apb_pready is 1 and             40 core_clk cycles,
                  apb_pslverr is 1, so a late transfer completes with an        both clocks running
-                 error. irq is 0.
+                 error. irq is 0 from the first apb_pclk edge after the
+                 assertion.
    ============  ============================================================  =======================
 
 Each domain leaves reset two edges of its own clock after its reset port
@@ -183,6 +192,13 @@ takes a new register copy before its next frame, and accepts and discards
 beats, with STREAM_ERROR, until a beat with TUSER bit 0 starts a frame. After an
 APB reset the core's next copy takes the reset values. A reset of either domain
 raises no event and no interrupt.
+
+A frame done or stream error that occurs while the APB domain is in reset, or
+in the first five apb_pclk cycles after it leaves reset, is held by the core.
+It is set in IRQ_STATUS, and a frame done is counted in FRAME_COUNT, at most
+ten apb_pclk cycles after the APB domain leaves reset. An event that is
+crossing at the assertion is lost, and one that occurs between the assertion
+and the third core_clk edge after the next apb_pclk edge may be lost.
 
 4 Stream rules
 ==============
@@ -204,11 +220,26 @@ kind of break as STREAM_ERROR.
 5 Latency and throughput
 ========================
 
-At LANES = 2 the engine takes one input beat and gives one output beat every
-two cycles, 2 pixels a cycle. The latency L from the acceptance of the input
-beat holding columns x to x+3 of row y+6 of a strip to the output beat holding
-the same columns of row y is 42 cycles, when the source is never starved and
-the sink never stalled. Rows 0 to 5 of a strip produce no output while they
-enter, and the last six output rows leave during the six virtual rows that
-follow the strip's last input row. Each stall cycle delays both streams by one
-cycle.
+Within the rows of a strip the engine takes one input beat and gives one
+output beat every two cycles at LANES = 2, 2 pixels a cycle. The latency L from
+the acceptance of the input beat holding columns x to x+3 of row y+6 of a strip
+to the output beat holding the same columns of row y is 42 cycles at LANES = 2
+and 39 at LANES = 4, when the source is never starved and the sink never
+stalled. Rows 0 to 5 of a strip produce no output while they enter, and the
+last six output rows leave during the six virtual rows that follow the strip's
+last input row.
+
+Inside a row, each cycle in which s_axis_tready is 1 and s_axis_tvalid is 0
+stops the pipeline for one cycle. The beats still in the pipeline leave one
+cycle later, and every beat accepted from then on keeps latency L. A beat
+accepted after the sink's last stall cycle leaves exactly L cycles after its
+acceptance, and no beat leaves later than L plus the sink's stall cycles from
+2L cycles before its acceptance until it leaves.
+
+s_axis_tready is 0 during the six virtual rows of every strip, so a frame of S
+strips of W x H pixels takes S (H + 6) W / 2 cycles at LANES = 2. The next
+frame's first beat is accepted about 370 cycles after the last strip's virtual
+rows end, for the drain, the curve build and the register copy. Frames sent
+back to back therefore run below 2 pixels a cycle. The workload's frames of two
+256 x 128 strips run at 1.89 pixels a cycle, 65,536 pixels in 34,672 cycles
+(1,814.7 Mpixel/s at 960 MHz), against 2 pixels a cycle within their rows.

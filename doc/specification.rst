@@ -160,9 +160,10 @@ whenever Vn = Dn, which happens for V = D and also where E is smaller than
    ======  ====================================  ======  ========================
 
 I in q is the input pixel at the centre (y, x). The base q is the filtered
-image in 14.4 format. With A the window mean of a / 16384, (ma I) >> 10 is at
-most 262128 A and mb at most 262139 (1 - A), so q never exceeds 262139 and
-needs no clamp.
+image in 14.4 format. Because mean is at most 262133 (S1 = 802,767),
+a I / 1024 + b is at most 262133 at every position of the window. q is
+therefore at most (49 * 262133 * 21400) >> 20, which is 262138, and needs no
+clamp. A flat strip of 16383 reaches this value.
 
 4.4 Tone curve lookup
 ---------------------
@@ -353,8 +354,9 @@ coefficient history, and produces output row c-3.
 The latency L is counted from the cycle in which the input beat holding columns
 x to x+3 of row y+6 is accepted to the cycle in which the output beat holding
 the same columns of row y leaves, with the source never starved and the sink
-never stalled. L is fixed at 42 cycles at LANES = 2. Each cycle in which the
-pipeline does not advance delays both streams by one cycle.
+never stalled. L is fixed at 42 cycles at LANES = 2. The Interface, section 5,
+gives the latency under a starved source or a stalled sink and the sustained
+rate of frames sent back to back.
 
 .. table:: Latency at LANES = 2
 
@@ -433,12 +435,21 @@ build has finished, while the register copy is taken, and while CTRL.ENABLE is
 0 between frames. After the curve build the engine keeps s_axis_tready at 0
 until s_axis_tvalid is seen, then takes the register copy, then accepts the
 frame's first beat. Settings written before a frame starts therefore apply to
-that frame.
+that frame. While no frame is open, s_axis_tready rises only after
+s_axis_tvalid is seen, also for a beat that is discarded.
 
 m_axis_tvalid follows the output beats. The write DMA drops m_axis_tready only
 between rows, but the engine keeps the AXI4-Stream rules for any pattern of
 m_axis_tready, including a sink that waits for m_axis_tvalid before raising
 m_axis_tready.
+
+The output buffer holds four beats at LANES = 2 and stops the pipeline two
+cycles after it holds three, so a short stall drains in the cycles between
+beats. At LANES = 4 every advancing cycle completes a beat. There the buffer
+holds two beats and stops the pipeline in the next cycle for every beat that a
+stall leaves in it and that no cycle without a beat already on its way
+drains, so the hold runs from m_axis_tready to the front end's registers in
+one cycle.
 
 8 Register copy
 ===============
@@ -486,9 +497,10 @@ is asserted. In scan_mode the reset port drives the domain directly.
 A reset of one domain leaves the other running. Events that cross from the core
 to the APB side (frame done, stream error) are held pending in the core and
 sent as toggles that flip only after the APB side has returned the previous
-level, so events in close succession are merged and never lost. A domain that
-leaves reset takes the other side's toggle levels as its reference, so a reset
-never raises an event.
+level, so events in close succession are merged. A domain that leaves reset
+takes the other side's toggle levels as its reference, so a reset never raises
+an event. The Interface, section 3, gives which events meet an APB reset and
+are still reported.
 
 After a core reset the front end accepts and discards beats, without output,
 until a beat with TUSER bit 0 starts a frame.

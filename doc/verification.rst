@@ -135,9 +135,12 @@ Design Review that it covers.
 The copy-handshake sweeps of runs core_reset and both_resets do not reach the
 cycles after the frame start offer in the released testbench (section 7).
 The apb_pready check of every run also covers R3. The workload run prints
-``FIGURE mpix_s`` and ``FIGURE latency_cycles``, which the sign-off
-configuration holds to at least 1,920 Mpixel/s and at most 44 cycles. The
-testbench runs at the rev A period of 1.0416 ns unless ``+period_ns`` is given.
+``FIGURE mpix_s``, the sustained rate of its two frames sent back to back from
+the first beat of frame 0 to the first beat of frame 1, and ``FIGURE
+latency_cycles``. The sign-off configuration holds them to at least 1,920
+Mpixel/s and at most 44 cycles. The run also fails unless the rows of a strip
+move exactly 2 pixels a cycle. The testbench runs at the rev A period of
+1.0416 ns unless ``+period_ns`` is given.
 
 4 Mutants
 =========
@@ -262,11 +265,17 @@ scripts again and the scan shift simulation on the final netlist.
                                               m_axis_tvalid, tlast, tuser, apb_pready,
                                               apb_pslverr, irq) is unknown in the next 800
                                               core_clk cycles or during one APB read
-   tests/lanes/run.sh               CI        Verilator builds at LANES = 2 and 4 on the workload   R10
-                                              case with a full source and a ready sink: output
-                                              beats against the model, L of the lane count on
-                                              every beat (virtual-row partners included), input
-                                              and output rate within rows
+   tests/lanes/run.sh               CI        Verilator builds at LANES = 2 and 4, six runs each:   R10
+                                              the workload case with a full source and a ready
+                                              sink (output beats against the model, L of the
+                                              lane count on every beat, virtual-row partners
+                                              included, input and output rate within rows);
+                                              the narrow case, every strip boundary at exactly
+                                              6 W / LANES + 4 / LANES cycles; sink stalls of 1,
+                                              2 and 8 cycles after output row 2 and of 1 cycle
+                                              after every second row, L exactly after the last
+                                              stall cycle and the stall bound of Interface,
+                                              section 5, on every beat
    scripts/check_targets.tcl        CI        on the floorplan and globally placed databases:       R11, floorplan
    (make check-targets)                       utilization within 1.5 points of 52%, macro count     and scan
                                               by master, R0 or MY, flush with the north or south    targets
@@ -345,7 +354,9 @@ repository:
                                     SI left unconnected: no delay repeats scan_in
    tests/lanes/run.sh               one digit changed in an expected beat; an expected latency
                                     of 40; the frame-start bit cleared; Verilator off the PATH;
-                                    a missing case folder
+                                    a missing case folder; the RTL before commit acc84d0, whose
+                                    LANES = 4 strip boundary took 50 cycles for 49 and whose
+                                    latency stayed 40 and 41 after a sink stall (run lanes4-1)
    scripts/check_targets.tcl        a copy of the placed database with s_axis_tvalid moved to
                                     the east edge: "s_axis_tvalid is on the east edge"
    flow/scripts/ci_check.tcl        a port name misspelt in a copy of the constraints; supply
@@ -556,11 +567,14 @@ scripts that read its final netlist or database have not run.
 
 The following is not verified yet.
 
-* At LANES = 4 only the workload case has run, with a full source and a ready
-  sink, to check output, latency and rate. No other testbench run, synthesis,
-  floorplan or 37-macro memory set has been checked at LANES = 4.
+* At LANES = 4 only the lane check's runs have run (section 5). No other
+  testbench run, synthesis, floorplan or 37-macro memory set has been checked
+  at LANES = 4, and the path from m_axis_tready through the output unit's
+  hold to the front end, which only LANES = 4 has, is not timed.
 * The testbench holds scan_en, scan_mode and scan_in at 0, so shift mode and
-  the bypass of the reset synchronizers in scan_mode are not simulated.
+  the bypass of the reset synchronizers in scan_mode are not simulated. No
+  capture cycle is simulated, and the tester's scheme of one clock per capture
+  cycle (Specification, section 13.2) rests on the tester.
 * The 13 mutant survivors of section 4 rest on reasoning alone. Neither a
   run nor a proof of the sign-off command has shown them equivalent.
 * The curve builder's empty-total branch cannot be reached by a frame, since a
