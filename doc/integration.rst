@@ -24,8 +24,9 @@ made as a functional ECO on rev B's routed database and has no views yet
 (section 9).
 
 The figures in these notes come from the hand-off views that ``make signoff``
-built in run final-8, whose three databases are signed off (runs full-8,
-revb-2 and revc-2), unless another run is named.
+built in run final-10, unless another run is named. The three databases pass
+every sign-off check but the throughput goal, which the sustained rate of
+section 4.3 misses, so none of them is signed off.
 
 2 Views
 =======
@@ -319,9 +320,9 @@ figures are given below.
    ========  =========  =======  ==========  ==========  ==========
    Revision  core_clk   Power    VDD drop    VSS drop    Run
    ========  =========  =======  ==========  ==========  ==========
-   Rev A     960 MHz    145.3    2.30%       2.26%       full-8
-   Rev B     1.0 GHz    151.3    2.40%       2.36%       revb-2
-   Rev C     1.1 GHz    165.9    2.63%       2.59%       revc-2
+   Rev A     960 MHz    148.5    2.33%       2.29%       final-10
+   Rev B     1.0 GHz    154.6    2.42%       2.38%       final-10
+   Rev C     1.1 GHz    169.6    2.66%       2.62%       final-10
    ========  =========  =======  ==========  ==========  ==========
 
 Power is in mW, and about three quarters of it lies in the SRAMs at the

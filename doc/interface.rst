@@ -242,4 +242,5 @@ frame's first beat is accepted about 370 cycles after the last strip's virtual
 rows end, for the drain, the curve build and the register copy. Frames sent
 back to back therefore run below 2 pixels a cycle. The workload's frames of two
 256 x 128 strips run at 1.89 pixels a cycle, 65,536 pixels in 34,672 cycles
-(1,814.7 Mpixel/s at 960 MHz), against 2 pixels a cycle within their rows.
+(1,814.7 Mpixel/s at 960 MHz, run final-10), against 2 pixels a cycle within
+their rows.

@@ -50,7 +50,8 @@ register file sits at the north edge on its own clock.
 ======================
 
 The pixel lane count ``LANES`` sets the width of every datapath unit and is the
-only sizing parameter. Throughput is LANES pixels per cycle.
+only sizing parameter. Throughput within a strip's rows is LANES pixels per
+cycle (Interface, section 5, gives the sustained rate).
 
 .. table:: Parameters
 
@@ -660,7 +661,8 @@ than 41.6 ps of setup slack at freeze.
 
 Rev C runs core_clk at 0.9091 ns with every other target unchanged: the
 stream port budgets stay at 45% and 40% of its period, APB at 4.5 ns, scan
-shift at 100 MHz, and the engine gives two pixels a cycle (2,200 Mpixel/s).
+shift at 100 MHz, and the engine gives two pixels a cycle within a strip's
+rows (2,200 Mpixel/s).
 Rev C is reached by ECO rounds on rev B's routed database. They only size,
 swap Vt, buffer and move cells, leave the macros, pins, clock tree, supply
 grid and function as built, and change or add at most 3% of the instances a
@@ -929,10 +931,12 @@ The tester shifts with core_clk and apb_pclk in phase at 100 MHz, and in each
 capture cycle it pulses only one of the two clocks. The shift constraints time
 scan_en against core_clk, which gives the APB domain's SE pins a path from
 core_clk at the same 100 MHz, and they check no hold on paths between the
-domains. Such a hold check would be real only if both clocks captured
-together, because the APB domain's registers are clocked about 115 ps before
-the core's at SS. The synchronizer flops are on no chain, so the pattern
-generator must treat their contents as unknown.
+domains. If both clocks captured together, the paths from the APB domain into
+the core would miss hold at 184 of their 189 endpoints at SS and 188 at FF, by
+up to 93.2 ps and 63.4 ps, because the APB domain's registers are clocked about 115 ps before the
+core's at SS (mean arrivals of 194.2 and 309.2 ps, run final-10). The
+synchronizer flops are on no chain, so the pattern generator must treat their
+contents as unknown.
 
 .. table:: Scan chains (run place-2)
 
@@ -1001,8 +1005,8 @@ with each macro at the power of its Liberty view. That view gives about
 5.2 mW a register file at this activity, more than the 1.5 mW and 1.0 mW a
 macro that the table above assumes, and it is a typical-only view. Power and
 IR drop are therefore judged at the higher macro power and are estimates. At
-the workload's 145.3 mW, of which 111.4 mW are the macros, run full-7 reads
-2.30% on VDD and 2.26% on VSS.
+the workload's 148.5 mW, of which 111.4 mW are the macros, run final-10
+reads 2.33% on VDD and 2.29% on VSS.
 
 15 Main sizes and margins
 =========================

@@ -137,8 +137,11 @@ cycles after the frame start offer in the released testbench (section 7).
 The apb_pready check of every run also covers R3. The workload run prints
 ``FIGURE mpix_s``, the sustained rate of its two frames sent back to back from
 the first beat of frame 0 to the first beat of frame 1, and ``FIGURE
-latency_cycles``. The sign-off configuration holds them to at least 1,920
-Mpixel/s and at most 44 cycles. The run also fails unless the rows of a strip
+latency_cycles``. The workload's frames of two 256 x 128 strips put a strip
+boundary and a frame boundary inside that span and keep the case at 32,768
+beats, half of the testbench's store, and their six virtual rows take 4.5% of
+a strip's time. The sign-off configuration holds the figures to at least
+1,920 Mpixel/s and at most 44 cycles. The run also fails unless the rows of a strip
 move exactly 2 pixels a cycle. The testbench runs at the rev A period of
 1.0416 ns unless ``+period_ns`` is given.
 

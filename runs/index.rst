@@ -79,6 +79,8 @@ something follow the table, one file each.
    release-a3  sign-off    1041.6  +47.1     0         +7.6      0         0     9903.5    fbd015e
    release-c2  sign-off    909.1   +38.0     0         +6.5      0         0     9902.0    fbd015e
    release-b3  sign-off    1000    +5.5      0         +7.6      0         0     9903.5    fbd015e
+   lanes4-1    lane check  --      --        --        --        --        --    --        acc84d0
+   final-10    final       1041.6  +47.1     0         +7.6      0         0     9903.5    59328ea
    ==========  ==========  ======  ========  ========  ========  ========  ====  ========  ========================
 
 Records:
@@ -128,4 +130,11 @@ Records:
   steps side by side from a clean checkout, where rev A, rev B and rev C
   pass and rev B1's layout steps did not run, and the release runs of rev
   A, rev C and rev B in that build (final-9.rst)
+* lanes4-1: the LANES = 4 strip boundary and sink stall mends, the lane
+  check before and after them, and the LANES = 2 netlists unchanged
+  (lanes4-1.rst)
+* final-10: ``make signoff`` of the three revisions from a clean checkout
+  with the sustained throughput figure, where every check passes but the
+  throughput goals, and the hold between the domains in shift without the
+  waivers (final-10.rst)
 * the RTL freeze of rev A (freeze.rst)
