@@ -101,13 +101,12 @@ places them on rev B's database and routes only the nets whose pins changed,
 holding every other wire (eco/incremental.tcl).
 
 Rev B1 is not signed off, and signoff/pending lists what is open. Its
-patched copy passes the bench, coverage and mutants of its configuration in
-CI. Its first whole chain reached the sign-off and failed on the patch's
+patched copy passes the design and bench checks of its configuration in CI. Its first whole chain reached the sign-off and failed on the patch's
 logic and routing (run revb1-4). The logic and port faults are fixed in the
 scripts but not yet signed off. The routing of changed nets among held wires
-still leaves 70 checker markers after four sessions (run revb1-5), because
-the router does not apply every rule against held wires, so the patch has no
-legal routed database. make signoff runs rev B1's steps only with
+still leaves 70 checker markers after four sessions (run revb1-5), which
+the router itself does not report, so the patch has no legal routed
+database. make signoff runs rev B1's steps only with
 `SIGNOFF_B1=1`.
 
 ## What is closed and what is open
