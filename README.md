@@ -136,7 +136,8 @@ capture cycle is simulated.
   copy with `signoff run --only design,bench` of its configuration. Two
   lines of these steps run side by side. .ci/run passed on a clean clone of
   commit 59328ea in 17.2 minutes (1,030 s) at eight threads, beside the
-  first stages of run final-10.
+  first stages of run final-10, and on a clean clone of commit d2cb5c2 in
+  9.2 minutes (551 s) on an otherwise idle machine.
 * `make signoff` from a clean checkout (run final-10): synthesis to GDS, the
   repair stage on extracted parasitics, the whole `signoff run` of rev A,
   the flow's routed timing per mode and corner at 1.0416 ns and 1.000 ns, the
